@@ -504,7 +504,10 @@ cycle later, changed as follows. A request whose node field equals
 +-----------------------------------+-------------------------------------+
 
 An access is in progress from the cycle in which its request is taken until
-its answer has left. The answer is the request with resp = 1, the status,
+its answer has left. With the nominal clocks an access takes about 8
+``ring_clk`` cycles from the slot that carried the request to the answer,
+when an empty slot is then free. ``ring_out_data`` has no defined value in
+an empty slot. The answer is the request with resp = 1, the status,
 and for a read the data. The ring master retries a busy request.
 
 Accesses cross to the core clock through a four-phase handshake. While the
@@ -594,6 +597,10 @@ instant it falls, so neither port completes a transfer in the cycle in which
 after ``rst_n`` falls are complete and correct. After that ``vrd_valid``
 stays 0 until descriptors issue again. Descriptors that had not issued are
 dropped without a verdict, and the sender's credits are void.
+
+A request that the node took at either of the two edges after
+``ring_rst_n`` falls can still reach the core, and it is not answered. A
+write of that kind may or may not take effect.
 
 The ring node drops frames that arrive while it is in reset, and
 ``ring_out_valid`` is 0 from the instant ``ring_rst_n`` falls until the node

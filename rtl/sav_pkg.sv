@@ -43,6 +43,7 @@ package sav_pkg;
   localparam int COUNTERS        = 7;
   localparam int COUNT_W         = 32;
 
+  localparam int TICK_W          = 8;
   localparam int REG_ADDR_W      = 9;
   localparam int REG_DATA_W      = 32;
 

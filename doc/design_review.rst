@@ -1,0 +1,165 @@
+==================================
+Benitoite-SAV design review record
+==================================
+
+1. Scope
+========
+
+The block plan was reviewed against the requirements by working concrete
+cases through it: pin and area counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Each finding below is a case that fails under the plan as first
+written. A second review of the plan and the requirements added the cases
+numbered SR. The table gives the fix now in the specification and the test or
+run that covers it. The state column says whether that test or run exists
+and passes at the commit named in the README.
+
+2. Findings
+===========
+
+The findings of both reviews are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - Four credits: a burst of four meets an update slot, and the fourth
+       verdict leaves 13 cycles after its descriptor.
+     - High
+     - Three credits, returned at the issue edge. The sender turnaround is
+       stated: full rate to 3 cycles, line rate to 5 (interface, section 5).
+     - Testbench run ``burst``: bursts at turnarounds 0 to 5 with an update
+       waiting, 12 cycles asserted for every verdict in every run.
+   * - DR-2
+     - A check of set X way 0 followed by a setup of X way 1. A whole-row
+       bypass gives the new subscriber the old occupant's profile and
+       tokens, or the update loses the check's deduction.
+     - High
+     - Way-by-way bypass from the S6 register, and the update's policer
+       merge after the bypass (specification, section 2.4).
+     - Testbench run ``adjacent`` (every order, same and other way); table
+       pipeline model.
+   * - DR-3
+     - A core reset alone grants the initial credits again while the sender
+       still holds the old ones, and a descriptor is lost.
+     - High
+     - The sender's count is cleared by ``rst_n``, and the block ignores
+       ``desc_valid`` from the fall of ``rst_n`` until its first credit.
+     - Testbench reset runs with a sender that keeps the rule and an
+       assertion that the queue never overflows.
+   * - DR-4
+     - With a synchronous reset, ``upd_ready`` stays high to the first edge
+       after ``rst_n`` falls, and the host sees an update accepted that the
+       reset then clears.
+     - High
+     - Reset synchronizers assert asynchronously, and ``upd_ready`` and
+       ``desc_credit`` are gated by the asserted reset.
+     - Testbench run ``reset_core`` drops ``rst_n`` in every cycle of an
+       update transfer. Four-state reset simulation.
+   * - DR-5
+     - A subscriber idles for just over a wrap of the time stamp, reads a
+       small elapsed time and is marked red.
+     - High
+     - A refresh raised every 32 cycles refills and restamps every set
+       within 50,176 cycles, under half a wrap at the shortest tick.
+     - Testbench run ``refresh`` at TICK = 0 across several wraps.
+   * - DR-6
+     - With a reset on the pass-through stages, a core reset puts zero beats
+       on the egress bus.
+     - High
+     - The pass-through stages have no reset.
+     - Every testbench run asserts ``pt_out`` against ``pt_in`` two cycles
+       earlier in every cycle, through resets.
+   * - DR-7
+     - Clock gates inserted by synthesis tie their test enable low and stop
+       the scan shift of gated registers.
+     - High
+     - Clock gates are instantiated in the RTL through ``sav_clock_gate``
+       with the test enable on ``scan_en``.
+     - Scan shift simulation through every chain on the final netlist.
+   * - DR-8
+     - A four-word profile load in consecutive ring slots finds the crossing
+       busy for frames two to four, which are lost.
+     - High
+     - A frame for this node that arrives during an access is answered at
+       once with status busy, and the master retries.
+     - Testbench run ``ring``; register crossing model.
+   * - DR-9
+     - 1,024 random keys do not fit 512 two-way sets. About 27% of setups
+       find both ways taken.
+     - Medium
+     - None in the design, because the table geometry is fixed. The hash is
+       a linear fold, the update names its way, and the specification states
+       the limit.
+     - Model test: a dense key plan places exactly two keys in every set.
+   * - DR-10
+     - A grid with M7 straps only under the bumps drops 2.6% to 4.1%.
+     - High
+     - A full M6 and M7 mesh, M7 carrying more over the macro band, sources
+       under each bump's footprint, sized at the worst lattice offset.
+     - Sign-off IR analysis with the bump sources; grid sizing run record.
+   * - DR-11
+     - Elapsed subtract, multiply and token add in one cycle take about
+       1,380 ps in RVT against about 1,023 ps available.
+     - Medium
+     - The refill product is formed in S4 from the S3 row, and S5 holds only
+       selects, adds and compares.
+     - Placed timing at SS on the policer paths (placement run record).
+   * - DR-12
+     - M5 and M7 are vertical, so the pass-through bus can cross the macro
+       band only on M6, which it shares with the grid and the macro pins.
+     - Medium
+     - M6 is the crossing layer, and its tracks in the band are budgeted
+       with the channel widths (specification, floorplan section).
+     - Global-route congestion map of the macro band (placement run
+       record).
+   * - DR-13
+     - "At most one slot in 16" allows an arbiter that gives updates no slot
+       while checks wait.
+     - Medium
+     - Exactly one slot in every 16 goes to updates and refreshes while both
+       kinds wait (interface, section 7).
+     - Testbench run ``workload`` measures the check rate and the update
+       completion.
+   * - SR-1
+     - A burst sampled from an odd edge waits one more cycle for its read,
+       and with the verdict register at r + 5 the third verdict is sampled
+       13 cycles after its descriptor.
+     - High
+     - The colour is known at r + 3, so the verdict register loads at r + 4,
+       in parallel with the deduct.
+     - Testbench run ``burst`` starts bursts in both slot phases.
+   * - SR-2
+     - A turnaround of nine cycles, allowed by the plan, gives a 12-cycle
+       credit loop and 225 Mpps, below the 297.6 Mpps of minimum-size
+       packets at 200G.
+     - Medium
+     - Line rate needs a turnaround of at most 5 cycles counted from the
+       credit cycle (6 counted edge to edge). The interface states it.
+     - Testbench run ``burst`` holds line rate at turnaround 5.
+   * - SR-3
+     - A check directly behind a setup of its subscriber is refilled at the
+       old entry's profile and capped at the old burst.
+     - High
+     - S4 looks up the update's own profile for the way it writes, and each
+       operation carries the rates and bursts of the ways it writes to S6,
+       where the bypass selects them with the tokens.
+     - Testbench run ``adjacent``, case of a setup with a new profile
+       followed by a check.
+   * - SR-4
+     - The asynchronous assertion of the reset reaches about 12,000 flops
+       through their synchronous reset logic with no timed relation to the
+       clock, so a verdict can leave with some bits cleared.
+     - High
+     - Each synchronizer output passes two more flops in its domain before
+       it is distributed, so assertion and release are both timed. The port
+       gates stay on the asynchronous reset, and the minimum reset is
+       lengthened.
+     - Timing of the reset distribution in every mode and corner;
+       testbench reset runs.

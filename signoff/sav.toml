@@ -1,0 +1,80 @@
+# sav.toml  --  Benitoite-SAV sign-off configuration
+
+include = "signoff/sav.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/sav/synth.v"
+odb   = "build/sav/final.odb"
+gds   = "build/sav/final.gds"
+
+# ---------------------------------------------------------------- macros
+
+[[macro]]
+name = "fakeram7_256x256"               # session table
+
+[[macro]]
+name = "fakeram_256x128"                # prefix and policer tables
+
+# ---------------------------------------------------------------- modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sav_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sav_shift.sdc"]
+
+# ---------------------------------------------------------------- crossings
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode takes both resets straight from their ports, bypassing the synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+modes  = ["func"]
+reason = "ring reset pin, asserted asynchronously and released through u_ring_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_xfer.request_q"]
+reason = "register access request from the ring clock into the core clock (u_request_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_xfer.ack_q"]
+reason = "register access acknowledge from the core clock into the ring clock (u_ack_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.hold_q"]
+reason = "core reset state into the ring clock, so that accesses during a core reset answer error (u_core_running_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.frame_q"]
+reason = "request write flag, address and data, loaded only while the request is low and used only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_xfer.response_status_q", "u_reg_xfer.response_data_q"]
+reason = "response loaded one edge before the acknowledge rises and held while it is high; captured behind the synchronized acknowledge"
+
+# ---------------------------------------------------------------- inserted logic
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at floorplan and the 32 chains are stitched after global placement"
