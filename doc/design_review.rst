@@ -146,10 +146,9 @@ The findings of both reviews are listed in the following table.
    * - SR-3
      - A check directly behind a setup of its subscriber is refilled at the
        old entry's profile and capped at the old burst.
-     - High
-     - S4 looks up the update's own profile for the way it writes, and each
-       operation carries the rates and bursts of the ways it writes to S6,
-       where the bypass selects them with the tokens.
+     - High     - S4 takes the profile number of each way from the S5 register of the
+       operation one slot ahead when the sets match, so the refill and the
+       cap use the profile that the setup wrote.
      - Testbench run ``adjacent``, case of a setup with a new profile
        followed by a check.
    * - SR-4

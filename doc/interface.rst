@@ -103,7 +103,8 @@ until edge c and counts from edge c + 1, so that with a constant ``TICK`` the
     T(e) = floor((e - c) / (32 x (TICK + 1))) mod 4096.
 
 A write to ``TICK`` changes the length of the tick that is running when the
-write lands and of those that follow. An operation issued at slot edge r uses
+write lands and of those that follow. If the running tick is already longer
+than the new length, it ends at the next edge. An operation issued at slot edge r uses
 the time T(r + 1).
 
 4. Data formats
@@ -263,7 +264,10 @@ cycles that start at a slot edge.
 After a core reset the block first initializes its tables (section 8.2). It
 then returns the three initial credits in cycles c, c + 2 and c + 4. After
 that it returns one credit in cycle r for each descriptor that issues at slot
-edge r.
+edge r. A slot edge carries at most one credit. When a descriptor issues at
+c + 4, the edge of the third initial credit, the block owes one credit and
+returns it at the first later slot edge at which no descriptor issues. Owed
+credits are always returned in this way.
 
 The sender may drive ``desc_valid`` high in a cycle only while it holds a
 credit, and each cycle with ``desc_valid`` high spends one. The sender's
@@ -335,8 +339,9 @@ operations take effect.
 At slot edge r a check is eligible if a descriptor sampled at an edge up to
 r - 2 waits in the queue, an update is eligible if one accepted at an edge up
 to r - 2 is held, and a refresh is eligible if one was raised at an edge up to
-r - 2 and has not issued. A refresh is raised at every edge c + 32k (k >= 1),
-and a raised refresh that has not issued yet absorbs a new one. Updates and
+r - 2 and has not issued. A refresh is raised at every edge c + 32k (k >= 1).
+A raised refresh that has not issued yet absorbs a new one, and so does a
+refresh that issues at the edge of the new one. Updates and
 refreshes are the non-check operations.
 
 A counter n counts the checks that were granted in a row while a non-check
@@ -347,8 +352,8 @@ operation was eligible. It starts at 0 after reset.
    eligible, and returns to 0 otherwise.
 2. Otherwise, if a non-check operation is eligible, it issues and n returns to
    0. If both an update and a refresh are eligible, the kind that did not take
-   the last non-check slot issues. The first such choice after reset goes to
-   the update.
+   the last non-check slot issues. Until the first non-check slot after reset
+   the last kind counts as refresh.
 3. Otherwise the slot stays empty.
 
 While checks and updates both wait, non-check operations therefore take
@@ -378,7 +383,9 @@ ports.
 ------------------
 
 After each core reset the block writes zeros to every row of every table.
-This takes 512 cycles. No credit is returned, ``upd_ready`` stays low and no
+This takes the 512 edges after the core leaves reset (section 10), so edge c
+is the 516th rising edge of ``clk`` after ``rst_n`` rises. No credit is
+returned, ``upd_ready`` stays low and no
 refresh is raised until it ends. The whole table is therefore empty after a
 core reset, and the host must install its subscribers again.
 
