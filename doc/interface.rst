@@ -581,7 +581,7 @@ named below act from the instant the input falls.
 +-----------------+-----------------------------------+-------------------------------+
 | Reset           | Minimum low time                  | What it does alone            |
 +=================+===================================+===============================+
-| ``rst_n``       | 4 ``ring_clk`` cycles and 8       | Stops checks and updates,     |
+| ``rst_n``       | 4 ``ring_clk`` cycles plus 8      | Stops checks and updates,     |
 |                 | ``clk`` cycles                    | clears the queue, the tables  |
 |                 |                                   | (by initialization) and the   |
 |                 |                                   | core registers. The ring node |
