@@ -50,7 +50,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/sav_func.sdc", "constraints/sav_shift.sdc"]
+    "sdc": ["constraints/sav_func.sdc"]
   },
   "goal": {"figure": "bench_check_mpps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -6,7 +6,7 @@
 module sav
   import sav_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 7
 ) (
   input  logic                clk,
   input  logic                rst_n,

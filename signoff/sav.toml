@@ -78,3 +78,98 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at floorplan and the 32 chains are stitched after global placement"
+
+# ---------------------------------------------------------------- ports in shift mode and test ports
+
+# The locked port budgets name the functional mode. Shift mode runs the
+# functional ports at the same budgets against the 100 MHz clock.
+
+[[timing.port]]
+name      = "desc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "vrd_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.500]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "upd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "pt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Scan data: unused in func mode, 40% of the 10 ns shift period in shift mode
+[[timing.port]]
+name      = "scan_in"
+modes     = ["func"]
+input_ns  = [0.0, 0.555]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["func"]
+output_ns = [0.0, 0.555]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_en"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_in"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Resets: asynchronous in func mode, timed inputs in shift mode where
+# test_mode takes them straight from the ports
+[[timing.port]]
+name      = "*rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*rst_n"
+modes     = ["func"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*clk"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "test_mode"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
