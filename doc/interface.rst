@@ -291,7 +291,10 @@ descriptor that spends that credit. A turnaround of 0 means the same cycle.
 | 6 or 7              | three per 10 cycles     | 270 Mpps               |
 +---------------------+-------------------------+------------------------+
 
-The table above gives the sustained rate with no updates. Minimum-size
+The table above gives the rate at which slots can be filled with checks.
+Refreshes take one slot in 32 while checks wait (section 7), so with no
+updates a sender at turnaround 0 to 3 sustains 31 checks in 64 cycles,
+435.9 Mpps, and with updates waiting 15 checks in 32 cycles, 421.875 Mpps. Minimum-size
 packets on a 200G port group arrive at 297.6 Mpps, so a sender must keep its
 turnaround at 5 cycles or less to carry line rate. Counted from the edge at
 which ``desc_credit`` rises to the edge at which the block samples the
@@ -384,8 +387,8 @@ ports.
 
 After each core reset the block writes zeros to every row of every table.
 This takes the 512 edges after the core leaves reset (section 10), so edge c
-is the 516th rising edge of ``clk`` after ``rst_n`` rises. No credit is
-returned, ``upd_ready`` stays low and no
+comes about 516 edges after ``rst_n`` rises. The sender waits for the first
+credit, and ``upd_ready`` first rises in cycle c. No credit is returned, ``upd_ready`` stays low and no
 refresh is raised until it ends. The whole table is therefore empty after a
 core reset, and the host must install its subscribers again.
 
@@ -462,8 +465,11 @@ where requests meet on one set, way or resource.
 | slot                               | key, addresses, profile and        |
 |                                    | initial tokens.                    |
 +------------------------------------+------------------------------------+
-| Update, then update of the same    | The second entry wins.             |
-| set in the next slot               |                                    |
+| Two updates of one set in the      | The second entry wins. Because     |
+| closest slots                      | ``upd_ready`` rises in the cycle   |
+|                                    | of the first one's slot edge, the  |
+|                                    | second issues two slots later at   |
+|                                    | the earliest.                      |
 +------------------------------------+------------------------------------+
 | Two checks of one subscriber in    | The second sees the first's        |
 | adjacent slots                     | deduction and stamp.               |
@@ -521,7 +527,9 @@ Accesses cross to the core clock through a four-phase handshake. While the
 core is in reset (section 10) an access is answered with status error and
 does not reach the core registers. An unmapped address is answered with
 status error. A write to a read-only register is answered done and changes
-nothing.
+nothing. Accesses during initialization are carried out as at any other
+time. A write lands at one core edge during its access. The data field of an
+answer with status busy or error has no defined value.
 
 9.2 Register map
 ----------------
