@@ -131,12 +131,17 @@ module sav_forward
   // Session and prefix merge of a setup or teardown
   assign merge = update_s2 && ((op_s2 == OP_SETUP) || (op_s2 == OP_TEARDOWN));
 
+  // Each way is written through a constant slice. A slice indexed by way_s2
+  // reaches the Yosys netlist as a part-select with a negative offset, and
+  // the netlist simulation in Verilator then loses the way 1 entry.
   always_comb begin
     session_merged = session_newest;
     prefix_merged  = prefix_newest;
-    if (merge) begin
-      session_merged[way_s2*SESS_ENTRY_W +: SESS_ENTRY_W] = session_s2;
-      prefix_merged[way_s2*PFX_ENTRY_W +: PFX_ENTRY_W]    = prefix_s2;
+    for (int w = 0; w < WAYS; w++) begin
+      if (merge && (way_s2 == 1'(w))) begin
+        session_merged[w*SESS_ENTRY_W +: SESS_ENTRY_W] = session_s2;
+        prefix_merged[w*PFX_ENTRY_W +: PFX_ENTRY_W]    = prefix_s2;
+      end
     end
   end
 
