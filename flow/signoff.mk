@@ -1,0 +1,195 @@
+# ============================================================================
+# signoff.mk
+# Sign-off run and the project's own checks
+# ============================================================================
+
+# Included from the Makefile after flow/backend.mk, whose targets and paths
+# it uses. Each own check runs alone with at most four threads.
+
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+SIGNOFF_BUILD   ?= finish gds views
+SIGNOFF_LOGS     = build/own_checks/signoff
+SIGNOFF_PENDING  = signoff/pending
+CASE_LOGS        = build/own_checks/cases
+
+FINAL_ODB        = $(SAV_DIR)/final.odb
+FINAL_NETLIST    = $(SAV_DIR)/final.v
+FINAL_GDS        = $(SAV_DIR)/final.gds
+ABSTRACT         = $(VIEWS_DIR)/sav.lef
+XCHECK_NETLISTS  = $(SAV_DIR)/synth.v
+
+# Mode name and constraints; the views hold the parasitics of each corner
+TIMING_MODES     = func:$(SDC_FUNC) shift:$(SDC_SHIFT)
+TIMING_CORNERS   = slow fast
+
+# Modes whose constraints limit the slew on clock paths
+SLEW_LIMIT_MODES = $(strip $(foreach entry,$(TIMING_MODES),$(if $(shell grep -l -E '^[^#]*set_max_transition.*-clock_path' $(lastword $(subst :, ,$(entry))) 2>/dev/null),$(entry))))
+
+OWN_CHECKS       = scan_shift_sim reset_xcheck slvt_share check_top_layer core_utilization \
+                   port_clock_skew clock_slew bench_latency
+
+.PHONY: signoff signoff-command check-scripts $(addprefix signoff-,$(OWN_CHECKS))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The command and every own check run even when one fails; make signoff
+# then fails. An own check that fails under a row of signoff/pending whose
+# key is the check's name is open, as the command treats its own rows.
+signoff: $(SIGNOFF_BUILD)
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k signoff-command $(addprefix signoff-,$(OWN_CHECKS)) || status=1; \
+	echo ""; \
+	echo "Sign-off summary"; \
+	cat $(SIGNOFF_LOGS)/*.result; \
+	exit $$status
+
+signoff-command:
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) > $(SIGNOFF_LOGS)/signoff.log 2>&1; status=$$?; \
+	verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log); \
+	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG): $$verdict"; \
+	printf "%-18s %s\n" signoff "$$verdict" > $(SIGNOFF_LOGS)/signoff.result; \
+	exit $$status
+
+# own_check KEY COMMAND
+define own_check
+	@mkdir -p $(SIGNOFF_LOGS)
+	@result=PASS; \
+	( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1 || result=FAIL; \
+	row=$$(grep -E '^$(1)([[:space:]]|$$)' $(SIGNOFF_PENDING) 2>/dev/null); \
+	if [ $$result = FAIL ] && [ -n "$$row" ]; then result=OPEN; fi; \
+	if [ $$result = PASS ] && [ -n "$$row" ]; then result="FAIL, $(SIGNOFF_PENDING) lists it but nothing fails"; fi; \
+	printf "%-18s %s, log %s\n" $(1) "$$result" $(SIGNOFF_LOGS)/$(1).log | tee $(SIGNOFF_LOGS)/$(1).result; \
+	case "$$result" in PASS|OPEN) ;; *) exit 1 ;; esac
+endef
+
+# openroad_check SCRIPT NAME=VALUE ...
+openroad_check = env PLATFORM_DIR=$(PLATFORM_DIR) $(2) \
+                 $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(1)
+
+signoff-scan_shift_sim:
+	$(call own_check,scan_shift_sim,$(PYTHON) scripts/scan_shift_sim.py $(FINAL_NETLIST) --work build/own_checks/scan_shift)
+
+signoff-reset_xcheck:
+	$(call own_check,reset_xcheck,$(PYTHON) scripts/reset_xcheck.py $(addprefix --netlist ,$(XCHECK_NETLISTS)) --work build/own_checks/reset_xcheck)
+
+signoff-slvt_share:
+	$(call own_check,slvt_share,$(call openroad_check,scripts/slvt_share.tcl,CHECK_DESIGN=$(FINAL_ODB)))
+
+signoff-check_top_layer:
+	$(call own_check,check_top_layer,$(KLAYOUT_PYTHON) scripts/check_top_layer.py $(FINAL_GDS) $(ABSTRACT))
+
+signoff-core_utilization:
+	$(call own_check,core_utilization,$(call openroad_check,scripts/core_utilization.tcl,CHECK_DESIGN=$(FINAL_ODB)))
+
+# Every mode at every corner, each in an OpenROAD run of its own
+signoff-port_clock_skew:
+	$(call own_check,port_clock_skew,status=0; \
+	  for entry in $(TIMING_MODES); do \
+	    for corner in $(TIMING_CORNERS); do \
+	      echo "== mode $${entry%%:*} at corner $$corner"; \
+	      $(call openroad_check,scripts/port_clock_skew.tcl,CHECK_DESIGN=$(FINAL_ODB) \
+	        CHECK_SPEF=$(VIEWS_DIR)/sav_$$corner.spef CHECK_MODE=$${entry%%:*} \
+	        CHECK_SDC=$${entry#*:} CHECK_CORNER=$$corner) || status=1; \
+	    done; \
+	  done; \
+	  exit $$status)
+
+# Only modes whose constraints set set_max_transition -clock_path
+signoff-clock_slew:
+	$(call own_check,clock_slew,status=0; \
+	  if [ -z "$(SLEW_LIMIT_MODES)" ]; then echo "no clock-path slew limit in $(SDC_FUNC) or $(SDC_SHIFT)"; fi; \
+	  for entry in $(SLEW_LIMIT_MODES); do \
+	    for corner in $(TIMING_CORNERS); do \
+	      echo "== mode $${entry%%:*} at corner $$corner"; \
+	      $(call openroad_check,scripts/clock_slew.tcl,CHECK_DESIGN=$(FINAL_ODB) \
+	        CHECK_SPEF=$(VIEWS_DIR)/sav_$$corner.spef CHECK_MODE=$${entry%%:*} \
+	        CHECK_SDC=$${entry#*:} CHECK_CORNER=$$corner) || status=1; \
+	    done; \
+	  done; \
+	  exit $$status)
+
+signoff-bench_latency:
+	$(call own_check,bench_latency,$(PYTHON) scripts/bench_latency.py --work build/own_checks/bench_latency)
+
+# ----------------------------------------------------------------------------
+# Own checks on bad inputs
+# ----------------------------------------------------------------------------
+
+# Each case passes only when its check fails on it, with the words given
+SCRIPT_CASES = scan_broken_chain scan_mixed_clocks scan_gate_enable xcheck_unreset_output \
+               slvt_heavy top_layer_lef top_layer_gds core_utilization_unreadable \
+               port_skew_missing_net clock_slew_over bench_latency_over
+
+.PHONY: $(addprefix case-,$(SCRIPT_CASES))
+
+check-scripts:
+	@rm -rf $(CASE_LOGS)
+	@mkdir -p $(CASE_LOGS)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(addprefix case-,$(SCRIPT_CASES))
+
+# expect_failure NAME WORDS COMMAND
+define expect_failure
+	@mkdir -p $(CASE_LOGS)
+	@if ( $(3) ) > $(CASE_LOGS)/$(1).log 2>&1; then \
+	  echo "case $(1): FAIL, the check passed; see $(CASE_LOGS)/$(1).log"; exit 1; \
+	elif ! grep -q -- "$(2)" $(CASE_LOGS)/$(1).log; then \
+	  echo "case $(1): FAIL, the check failed without saying '$(2)'; see $(CASE_LOGS)/$(1).log"; exit 1; \
+	else \
+	  echo "case $(1): the check fails as it must ($(2))"; \
+	fi
+endef
+
+case-scan_broken_chain:
+	$(call expect_failure,$(@:case-%=%),chain 7: broken,\
+	  $(PYTHON) scripts/scan_shift_sim.py tests/cases/scan_broken_chain.v --work $(CASE_LOGS)/scan_broken_chain)
+
+case-scan_mixed_clocks:
+	$(call expect_failure,$(@:case-%=%),chain 31: mixes clock domains,\
+	  $(PYTHON) scripts/scan_shift_sim.py tests/cases/scan_mixed_clocks.v --work $(CASE_LOGS)/scan_mixed_clocks)
+
+case-scan_gate_enable:
+	$(call expect_failure,$(@:case-%=%),clock gate gate takes SE from cell tie,\
+	  $(PYTHON) scripts/scan_shift_sim.py tests/cases/scan_gate_enable.v --work $(CASE_LOGS)/scan_gate_enable)
+
+case-xcheck_unreset_output:
+	$(call expect_failure,$(@:case-%=%),XCHECK UNKNOWN upd_ready,\
+	  $(PYTHON) scripts/reset_xcheck.py --rtl rtl/sav_pkg.sv tests/cases/xcheck_unreset_output.sv \
+	    --work $(CASE_LOGS)/xcheck_unreset_output)
+
+case-slvt_heavy:
+	$(call expect_failure,$(@:case-%=%),SLVT share 40.00 % is over 25 %,\
+	  $(call openroad_check,scripts/slvt_share.tcl,CHECK_DESIGN=tests/cases/slvt_heavy.v CHECK_TOP=slvt_heavy))
+
+case-top_layer_lef:
+	$(call expect_failure,$(@:case-%=%),layer M8 in macro sav,\
+	  $(KLAYOUT_PYTHON) scripts/check_top_layer.py tests/cases/top_layer_m8.lef)
+
+case-top_layer_gds:
+	$(call expect_failure,$(@:case-%=%),shapes on M8,\
+	  $(KLAYOUT_PYTHON) scripts/check_top_layer.py tests/cases/top_layer_m8_gds.txt)
+
+case-core_utilization_unreadable:
+	$(call expect_failure,$(@:case-%=%),cannot be read,\
+	  $(call openroad_check,scripts/core_utilization.tcl,CHECK_DESIGN=tests/cases/core_utilization_unreadable.odb))
+
+case-port_skew_missing_net:
+	$(call expect_failure,$(@:case-%=%),loaded nets have no parasitics,\
+	  $(call openroad_check,scripts/port_clock_skew.tcl,CHECK_DESIGN=tests/cases/two_registers.v \
+	    CHECK_TOP=two_registers CHECK_SPEF=tests/cases/two_registers_missing_net.spef \
+	    CHECK_MODE=func CHECK_SDC=tests/cases/two_registers.sdc CHECK_CORNER=slow))
+
+case-clock_slew_over:
+	$(call expect_failure,$(@:case-%=%),clock tree pins are over their slew limit,\
+	  $(call openroad_check,scripts/clock_slew.tcl,CHECK_DESIGN=tests/cases/two_registers.v \
+	    CHECK_TOP=two_registers CHECK_SPEF=tests/cases/two_registers.spef \
+	    CHECK_MODE=func CHECK_SDC=tests/cases/two_registers_slew_limit.sdc CHECK_CORNER=slow))
+
+case-bench_latency_over:
+	$(call expect_failure,$(@:case-%=%),verdict latency 13 cycles,\
+	  $(PYTHON) scripts/bench_latency.py --log tests/cases/bench_latency_over.log \
+	    --work $(CASE_LOGS)/bench_latency_over)
