@@ -162,3 +162,59 @@ The findings of both reviews are listed in the following table.
        lengthened.
      - Timing of the reset distribution in every mode and corner;
        testbench reset runs.
+
+3. Findings of the models and the implementation
+================================================
+
+Writing the pipeline, the testbench and the protocol models raised the cases
+in the following table. They are reviewed in the same way as the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - IM-1
+     - The plan lets S3 take the policer row from the S4 register. A setup
+       of way 0, a check of the set that fails validation, then a passing
+       check: the third takes the second's S4 row, which predates the setup,
+       and the bypass restores nothing.
+     - High
+     - The S4 register is left out of the policer sources (specification,
+       section 2.3).
+     - Table pipeline model, variant that keeps the S4 source (must fail);
+       testbench run ``adjacent``.
+   * - IM-2
+     - With the credit returned when a descriptor leaves the queue, a
+       sender at turnaround 0 keeps the queue full, and a descriptor behind
+       two others and an update slot is sampled 13 cycles after.
+     - High
+     - The credit returns at the issue edge; turnaround limits restated
+       (interface, section 5).
+     - Testbench run ``bursts``; arbitration model.
+   * - IM-3
+     - A descriptor sampled at c + 1 issues at c + 4 and needs a credit in
+       the cycle of the third initial credit.
+     - Medium
+     - One credit per slot edge; the block owes the other and returns it at
+       the next slot edge without an issue (interface, section 5.1).
+     - Arbitration model; testbench reset runs.
+   * - IM-4
+     - A ring reset during an access, with ``clk`` slower than ``ring_clk``:
+       the old read completes late and the next read takes its
+       acknowledge.
+     - Low
+     - None needed: ``clk`` is at least as fast as ``ring_clk`` in both
+       modes. The specification states the dependence (section 7.4).
+     - Register crossing model, half-clock variant (must fail).
+   * - IM-5
+     - The core reset minimum read as 4 ring cycles or 8 core cycles,
+       whichever is longer: a write is carried out twice.
+     - Medium
+     - The minimum is their sum, 4 ring_clk plus 8 clk cycles (interface,
+       section 10).
+     - Register crossing model; testbench reset runs at that length.

@@ -330,7 +330,9 @@ an edge at which ``upd_valid`` and ``upd_ready`` are both high. The block
 holds at most one accepted update that has not issued. ``upd_ready`` is high
 in a cycle when no update is held, the core is not in reset and
 initialization has ended. An update accepted at edge a can issue at any slot
-edge r with r >= a + 2, and ``upd_ready`` rises again in cycle r.
+edge r with r >= a + 2, and ``upd_ready`` rises again in cycle r. Under
+section 7 a held update waits at most for 30 checks and one refresh, so it
+issues within 65 edges of its acceptance.
 
 7. Slot arbitration
 ===================
@@ -621,7 +623,8 @@ The ring node drops frames that arrive while it is in reset, and
 ``ring_out_valid`` is 0 from the instant ``ring_rst_n`` falls until the node
 leaves reset. The first frame that the node handles after a ring reset is the
 one sampled at the fifth rising edge of ``ring_clk`` after ``ring_rst_n``
-rises.
+rises, or at the sixth when the rise falls too close to an edge for the
+first synchronizer stage to take it.
 
 11. Pass-through
 ================

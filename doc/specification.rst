@@ -100,9 +100,10 @@ the operation issued at r - 4, which the bypass does not restore.
 
 At X's S5 cycle (r + 2 to r + 3) the operation A issued at r - 2 is in its S6
 register with its policer row complete. If A's set equals X's, then for each
-way that A wrote, X takes A's policer entry in place of its own, with the
-rates and bursts that A used for that way. Ways that A did not write keep X's
-S3 copy, which is already current.
+way that A wrote, X takes A's policer entry in place of its own. Ways that A
+did not write keep X's S3 copy, which is already current. The bypass applies
+to every operation, a check that fails validation included, because every
+completed row set replaces its window entry.
 
 A's stamp is at most two cycles old, so X's elapsed time on a bypassed way is
 0 or 1 tick. X adds one tick of refill (CIR and PIR) when the stamps differ,
@@ -117,9 +118,10 @@ already holds A's bypass and any update merge, and from its own S3 row
 otherwise. A check directly behind a setup of its subscriber is therefore
 refilled and capped with the new profile.
 
-The ways that an operation writes are: the hit way of a check that passes
-validation (every colour), the way of a setup or teardown, and both ways for a
-refresh.
+The ways that an operation writes are the hit way of a check that passes
+validation (every colour), the way of a setup or teardown, and both ways of a
+refresh. A teardown writes profile 0 and stamp 0. The profile in the verdict
+is that of the hit way after the bypass.
 
 2.5 Window and eviction
 -----------------------
@@ -485,7 +487,11 @@ need with 6 ``clk`` cycles to spare, and the core logic then takes its reset
 state at ten or more edges.
 
 ``ring_rst_n`` needs no time from the core side, because the ring side raises
-no new request until it sees the acknowledge low. Its minimum of 4
+no new request until it sees the acknowledge low. This relies on ``clk``
+being at least as fast as ``ring_clk``, which holds in both modes. The
+crossing model found that with ``clk`` at half the ring clock a read left
+over from before the ring reset completes late, and the next read takes its
+acknowledge (Benitoite-SAV protocol models, section 5.3). Its minimum of 4
 ``ring_clk`` cycles makes the ring logic take its reset state at five or more
 consecutive edges, which clears the node's single register stage and its
 access.

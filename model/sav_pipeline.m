@@ -14,9 +14,10 @@ const
   -- 1 adds the S4 register to the policer forwarding sources
   POLICER_FROM_S4 : 0;
 
-  -- 0 lets a check issue at c + 4, as the interface states. 1 holds the
-  -- first check to c + 6, so that no issue meets an initial credit.
-  FIRST_CHECK_C6  : 1;
+  -- 1 owes the credit of a descriptor that issues at c + 4 and returns it
+  -- at the first later slot edge without an issue. 0 returns both credits
+  -- at c + 4, which one credit line cannot do.
+  CREDIT_OWED     : 1;
 
 -- ----------------------------------------------------------------------------
 -- Sizes
@@ -24,6 +25,8 @@ const
   SETS            : 2;
   WINDOW          : 1;
   KEYS            : 1;
+  SOURCES         : 2;
+  PROFILES        : 2;
   QUEUE           : 3;
   CREDITS         : 3;
   SHARE           : 4;
@@ -36,8 +39,8 @@ const
   WAIT_UPDATE     : 4 * SHARE + 1;
   WAIT_REFRESH    : 4 * SHARE;
 
-  FIRST_SETUP     : 1 + 2 * KEYS;
-  FIRST_TEARDOWN  : FIRST_SETUP + 4 * KEYS;
+  FIRST_SETUP     : 1 + SOURCES * KEYS;
+  FIRST_TEARDOWN  : FIRST_SETUP + 2 * KEYS * PROFILES;
   FIRST_REFRESH   : FIRST_TEARDOWN + 2;
   FIRST_OTHER     : FIRST_REFRESH + 1;
   PICKS           : FIRST_OTHER + 2 * (SETS - 1);
@@ -140,6 +143,7 @@ var
   time        : Stamp;
 
   initial     : Credit;
+  owed        : 0..1;
   credits     : Credit;
   queue       : array [QueueId] of Waiting;
   queued      : Count;
@@ -180,7 +184,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Row helpers
+-- Rows and operation classes
 -- ----------------------------------------------------------------------------
 procedure ClearEntry(var e : Entry);
 begin
@@ -274,9 +278,6 @@ end;
 -- ----------------------------------------------------------------------------
 function CheckReady() : boolean;
 begin
-  if FIRST_CHECK_C6 = 1 & initial > 0 then
-    return false;
-  end;
   return queued > 0 & queue[0].age + 1 >= 2;
 end;
 
@@ -306,9 +307,15 @@ begin
   return GRANT_NONE;
 end;
 
+-- Credits returned at the coming slot edge
 function Pulses() : Small;
+var issue : boolean;
 begin
-  return (initial > 0 ? 1 : 0) + (Arbitrate() = GRANT_CHECK ? 1 : 0);
+  issue := Arbitrate() = GRANT_CHECK;
+  if CREDIT_OWED = 0 then
+    return (initial > 0 ? 1 : 0) + (issue ? 1 : 0);
+  end;
+  return (initial > 0 | issue | owed > 0 ? 1 : 0);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -346,17 +353,21 @@ begin
 end;
 
 procedure DropStale();
+var session, prefix, policer : boolean;
 begin
   for s : SetId do
+    session := Stale(s, SESSION);
+    prefix  := Stale(s, PREFIX);
+    policer := Stale(s, POLICER);
     for w : WayId do
-      if Stale(s, SESSION) then
+      if session then
         undefine macro[s][w].valid;
         undefine macro[s][w].key;
       end;
-      if Stale(s, PREFIX) then
+      if prefix then
         undefine macro[s][w].prefix;
       end;
-      if Stale(s, POLICER) then
+      if policer then
         undefine macro[s][w].prof;
         undefine macro[s][w].commit;
         undefine macro[s][w].peak;
@@ -368,9 +379,13 @@ end;
 
 -- Rows that are not stale hold the reference contents
 function MacroIsCurrent(set : SetId) : boolean;
+var session, prefix, policer : boolean;
 begin
+  session := !Stale(set, SESSION);
+  prefix  := !Stale(set, PREFIX);
+  policer := !Stale(set, POLICER);
   for w : WayId do
-    if !Stale(set, SESSION) then
+    if session then
       if isundefined(macro[set][w].valid) then
         return false;
       elsif macro[set][w].valid != golden[set][w].valid
@@ -378,14 +393,14 @@ begin
         return false;
       end;
     end;
-    if !Stale(set, PREFIX) then
+    if prefix then
       if isundefined(macro[set][w].prefix) then
         return false;
       elsif macro[set][w].prefix != golden[set][w].prefix then
         return false;
       end;
     end;
-    if !Stale(set, POLICER) then
+    if policer then
       if isundefined(macro[set][w].prof) then
         return false;
       elsif macro[set][w].prof != golden[set][w].prof
@@ -399,7 +414,8 @@ begin
   return true;
 end;
 
--- Newest completed copy: S6 register, window, eviction buffer, macro
+-- Newest completed copy: S6 register, window, eviction buffer. A set in
+-- none of them is read from the macro, which the next property covers.
 function ViewIsCurrent(set : SetId) : boolean;
 begin
   if back.busy & back.set = set then
@@ -409,7 +425,7 @@ begin
   elsif evict.valid & evict.set = set then
     return evict.row = golden[set];
   end;
-  return MacroIsCurrent(set);
+  return true;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -417,7 +433,9 @@ end;
 -- ----------------------------------------------------------------------------
 -- Data run picks, in this order: none, checks of set 0 (key, source),
 -- setups of set 0 (way, key, profile), teardowns of set 0, a refresh of
--- set 0, then a check and a teardown of each other set. Only set 0 takes
+-- set 0, then a check and a teardown of each other set. With one source a
+-- check always matches the prefix of its key, and with one profile every
+-- setup takes profile 1. Only set 0 takes
 -- setups and refreshes, so the other sets keep zero rows and serve as set
 -- mismatches, window traffic and evictions.
 function PickGrant(pick : Pick) : Grant;
@@ -444,16 +462,16 @@ begin
   if pick < FIRST_SETUP then
     p      := pick - 1;
     s.kind := CHECK;
-    s.key  := p / 2;
-    s.src  := p % 2;
+    s.key  := p / SOURCES;
+    s.src  := (SOURCES = 1 ? 1 - s.key : p % 2);
   elsif pick < FIRST_TEARDOWN then
     -- The prefix follows the key, so a new key also changes the prefix row
     p        := pick - FIRST_SETUP;
     s.kind   := SETUP;
-    s.way    := p / (2 * KEYS);
-    s.key    := (p / 2) % KEYS;
+    s.way    := p / (KEYS * PROFILES);
+    s.key    := (p / PROFILES) % KEYS;
     s.prefix := 1 - s.key;
-    s.prof   := p % 2;
+    s.prof   := (PROFILES = 1 ? 1 : p % 2);
   elsif pick < FIRST_REFRESH then
     s.kind := TEARDOWN;
     s.way  := pick - FIRST_TEARDOWN;
@@ -565,7 +583,9 @@ end;
 -- ----------------------------------------------------------------------------
 -- Way compare, profile lookup, refill product (S4)
 -- ----------------------------------------------------------------------------
-procedure Compare(var s : Stage);
+-- The profile number of each way comes from the S5 register of the
+-- operation issued at r - 2 when the sets match, else from the S3 row.
+procedure Compare(var s : Stage; var a : Stage);
 var e : Small;
 begin
   if s.kind = CHECK then
@@ -588,12 +608,8 @@ begin
   end;
 
   for w : WayId do
-    if s.kind = SETUP & s.way = w then
-      s.rate[w] := s.prof;
-    elsif s.kind = TEARDOWN & s.way = w then
-      s.rate[w] := 0;
-    elsif Refills(s, w) then
-      s.rate[w]  := s.row[w].prof;
+    if Refills(s, w) then
+      s.rate[w]  := (a.busy & a.set = s.set ? a.row[w].prof : s.row[w].prof);
       e          := Elapsed(s.now, s.row[w].stamp);
       s.cfill[w] := Min(TOKEN_MAX, Cir(s.rate[w]) * e);
       s.pfill[w] := Min(TOKEN_MAX, Pir(s.rate[w]) * e);
@@ -614,9 +630,8 @@ begin
         CopyPolicer(s.row[w], a.row[w]);
         if Refills(s, w) then
           step       := a.row[w].stamp != s.now;
-          s.rate[w]  := a.rate[w];
-          s.cfill[w] := (step ? Min(TOKEN_MAX, Cir(a.rate[w])) : 0);
-          s.pfill[w] := (step ? Min(TOKEN_MAX, Pir(a.rate[w])) : 0);
+          s.cfill[w] := (step ? Min(TOKEN_MAX, Cir(s.rate[w])) : 0);
+          s.pfill[w] := (step ? Min(TOKEN_MAX, Pir(s.rate[w])) : 0);
         end;
       end;
     end;
@@ -855,7 +870,7 @@ end;
 
 function Idle() : boolean;
 begin
-  return queued = 0 & !upd_held & !ref_held
+  return queued = 0 & owed = 0 & !upd_held & !ref_held
          & !front.busy & !middle.busy & !back.busy;
 end;
 
@@ -906,6 +921,7 @@ begin
   started     := false;
   time        := 0;
   initial     := (ARBITER = 1 ? CREDITS : 0);
+  owed        := 0;
   credits     := 0;
   undefine queue;
   queued      := 0;
@@ -943,6 +959,11 @@ begin
 
   Common(send, false, accept);
 
+  -- S4: way compare, profile lookup against S5, refill product
+  if front.busy then
+    Compare(front, middle);
+  end;
+
   -- S6: deduct, verdict, reference
   back := middle;
   if back.busy then
@@ -950,12 +971,7 @@ begin
     Reference(back);
     Retire(back);
   end;
-
-  -- S4: way compare and refill product
   middle := front;
-  if middle.busy then
-    Compare(middle);
-  end;
 
   -- S2: issue and lookup
   ClearStage(front);
@@ -969,12 +985,26 @@ begin
     front.order := (middle.busy ? 1 : 0);
   end;
 
-  -- Credits and arbitration state
+  -- Credits: one line, so an issue at the third initial credit owes one
   pulses := 0;
-  if initial > 0 then
-    initial := initial - 1;
-    pulses  := pulses + 1;
+  if ARBITER = 1 then
+    if initial > 0 then
+      initial := initial - 1;
+      pulses  := pulses + 1;
+      if g = GRANT_CHECK & CREDIT_OWED = 1 then
+        owed := owed + 1;
+      elsif g = GRANT_CHECK then
+        pulses := pulses + 1;
+      end;
+    elsif g = GRANT_CHECK then
+      pulses := pulses + 1;
+    elsif owed > 0 then
+      owed   := owed - 1;
+      pulses := pulses + 1;
+    end;
   end;
+
+  -- Arbitration state
   if ARBITER = 1 then
     switch g
       case GRANT_CHECK:
@@ -985,7 +1015,6 @@ begin
         end;
         undefine queue[QUEUE-1];
         queued := queued - 1;
-        pulses := pulses + 1;
         in_row := (other ? in_row + 1 : 0);
       case GRANT_UPDATE:
         upd_held    := false;
@@ -1002,8 +1031,8 @@ begin
   assert pulses <= 1 "two credits due in one cycle";
   credits := credits + pulses;
 
-  -- Refresh raised at this edge, absorbed if one waits
-  if raise & !ref_held then
+  -- Refresh raised at this edge, absorbed by one that waits or issues
+  if raise & !ref_held & g != GRANT_REFRESH then
     ref_held := true;
     ref_age  := 0;
   end;
@@ -1088,7 +1117,7 @@ invariant "eviction buffer set is not in the window"
   !evict.valid | !InWindow(evict.set);
 
 invariant "credits are conserved"
-  ARBITER = 0 | credits + queued + initial = CREDITS;
+  ARBITER = 0 | credits + queued + initial + owed = CREDITS;
 
 invariant "descriptors wait within the latency bound"
   forall i : QueueId do i >= queued | queue[i].age <= LATENCY - 5 end;
