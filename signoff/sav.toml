@@ -173,3 +173,16 @@ load_ff   = 10
 name      = "test_mode"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+# ---------------------------------------------------------------- goals of the bench
+
+# The workload run's figures; scripts/bench_latency.py takes the worst over
+# every run
+[[goal]]
+figure = "bench_verdict_latency"
+max    = 12
+
+[[goal]]
+figure = "bench_passthru_latency"
+min    = 2
+max    = 2

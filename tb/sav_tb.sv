@@ -298,6 +298,8 @@ module sav_tb;
   int          in_upd_id;
 
   logic [PT_W-1:0] pt_history [8];
+  int              pt_compared;
+  int              pt_matched [1:4];
 
   // ==========================================================================
   // Model: one core clock edge
@@ -692,6 +694,14 @@ module sav_tb;
     // Pass-through: two stages, in every cycle
     if (k >= 3 && pt_out !== pt_history[(k - 2) % 8]) begin
       fail($sformatf("cycle %0d: pt_out differs from pt_in of cycle %0d", k, k - 2));
+    end
+
+    // Delays at which pt_out matches, for the latency figure
+    if (k >= 5) begin
+      pt_compared++;
+      for (int d = 1; d <= 4; d++) begin
+        if (pt_out === pt_history[(k - d) % 8]) pt_matched[d]++;
+      end
     end
 
     // Credits that the sender receives
@@ -1749,6 +1759,35 @@ module sav_tb;
     load_profile(1, '{cir: 16'd0,     pir: 16'd0,     cbs: 24'd90000,  pbs: 24'd150000});
     load_profile(2, '{cir: 16'd20000, pir: 16'd40000, cbs: 24'd200000, pbs: 24'd400000});
     load_profile(3, '{cir: 16'd1000,  pir: 16'd2000,  cbs: 24'd5000,   pbs: 24'd9000});
+    load_profile(4, '{cir: 16'd0,     pir: 16'd1100,  cbs: 24'd100000, pbs: 24'd20000});
+  endtask
+
+  // Setup whose checks always reach the policer
+  function automatic upd_t policed_setup(int s, int w, int profile, logic key_type,
+                                         logic [23:0] commit, logic [23:0] peak, int cls);
+    upd_t u;
+    u = setup_for(s, w, profile, key_type, commit, peak, cls);
+    u[U_V4_OK] = 1'b1;
+    u[U_V6_OK] = 1'b1;
+    return u;
+  endfunction
+
+  // Tokens one short of, and equal to, the cost of a 200-byte check (3,200)
+  // on each way, with no refill
+  task automatic bucket_edges(logic key_type);
+    int   tokens [4][2] = '{'{3199, 4200}, '{3200, 3200}, '{8200, 3199}, '{0, 3200}};
+    upd_t u;
+    for (int w = 0; w < WAYS; w++) begin
+      foreach (tokens[i]) begin
+        u = policed_setup(rnd_range(0, SETS - 1), w, 0, key_type, 24'(tokens[i][0]),
+                          24'(tokens[i][1]), i);
+        queue_update(u);
+        wait_quiet();
+        run_cycles(rnd_range(0, 40));
+        desc_q.push_back('{d: probe(u, 200), id: next_id++});
+        wait_quiet();
+      end
+    end
   endtask
 
   // Two subscribers of one set whose bucket shows a lost deduction
@@ -1804,6 +1843,8 @@ module sav_tb;
     bring_up();
     adjacent_profiles();
     install(40, 2);
+    bucket_edges(1'b0);
+    bucket_edges(1'b1);
 
     for (int rep = 0; rep < 4; rep++) begin
       key_type = rep % 2;
@@ -1925,6 +1966,24 @@ module sav_tb;
         wait_quiet();
         expect_issue(id0, slot, "setup before a tick edge");
         expect_issue(id1, slot + 2, "check after a tick edge");
+      end
+
+      // Two checks of one subscriber across a tick edge. The second takes
+      // one tick of peak rate (1,100, bit 10 set) through the bypass, and
+      // its cost lies 12 tokens under the refilled peak bucket.
+      s = rnd_range(0, SETS - 1);
+      a = policed_setup(s, rep % 2, 4, key_type, 24'd0, 24'd20000, rep);
+      queue_update(a);
+      refresh_window(base);
+      slot = base + 30;
+      id0 = plan_desc(slot - 3, probe(a, 100));
+      id1 = plan_desc(slot - 2, probe(a, 1218));
+      wait_quiet();
+      expect_issue(id0, slot, "first of two checks across a tick edge");
+      expect_issue(id1, slot + 2, "second of two checks across a tick edge");
+      if (tbl[s][rep % 2].tp != 24'd12) begin
+        fail($sformatf("bench: peak bucket %0d after two checks across a tick edge, planned 12",
+                       tbl[s][rep % 2].tp));
       end
 
       // Check, refresh and check of one set, with the slots free
@@ -2068,6 +2127,60 @@ module sav_tb;
     end
   endtask
 
+  // Time that an operation issued at a later slot edge r uses, T(r + 1)
+  function automatic logic [STAMP_W-1:0] time_at_issue(longint r);
+    return time_base + STAMP_W'((longint'(tick_count) + r + 1 - edge_no) / tick_length());
+  endfunction
+
+  // A set that the walk has just refreshed keeps the tokens of the old rate
+  // and its new stamp, so a rate change right after the refresh shows the
+  // refresh at the port. The set is even with bit 4 clear and at least 12
+  // sets ahead of the walk, with a free way.
+  task automatic refresh_order();
+    logic [SET_W-1:0]   s;
+    int                 w;
+    int                 waited;
+    upd_t               u;
+    longint             r;
+    int                 id;
+    logic [STAMP_W-1:0] now;
+    way_t               entry;
+    int                 length;
+    wait_quiet();
+    load_profile(6, '{cir: 16'd0, pir: 16'd0, cbs: 24'd1000000, pbs: 24'd1000000});
+    wait_quiet();
+    s = SET_W'((refresh_set + 12) % SETS);
+    while (s[0] || s[4] || (host[s][0].valid && host[s][1].valid)) s = s + 1'b1;
+    w = host[s][0].valid ? 1 : 0;
+    u = policed_setup(int'(s), w, 6, rnd() % 2, 24'd0, 24'd1000000, 2);
+    queue_update(u);
+    wait_quiet();
+
+    waited = 0;
+    while (refresh_set != (int'(s) + 1) % SETS && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 4000) fail($sformatf("bench: set %0d not refreshed within 4000 cycles", s));
+    run_cycles(4);
+    ring_write(A_PROFILE + 9'(4 * 6), 32'd1000);
+
+    // Cost 1 to 16 tokens above the committed bucket at the planned slot
+    r      = next_slot(edge_no + 8);
+    now    = time_at_issue(r);
+    entry  = tbl[s][w];
+    refill(entry, now, prof[6]);
+    length = int'(entry.tc) / 16 + 1;
+    id = plan_desc(r - 3, probe(u, length));
+    wait_quiet();
+    expect_issue(id, r, "check after a rate change behind the refresh");
+    if (tbl[s][w].stamp != now || tbl[s][w].tc != entry.tc) begin
+      fail("bench: check after the rate change did not use the planned time");
+    end
+    queue_update(teardown_of(u));
+    wait_quiet();
+  endtask
+
   task automatic test_refresh();
     localparam longint WRAP = 4096 * 32;
     upd_t   slow [4];
@@ -2112,6 +2225,7 @@ module sav_tb;
     if (colour_seen[COL_GREEN] == 0 || colour_seen[COL_YELLOW] == 0 || colour_seen[COL_RED] == 0) begin
       fail("coverage: refresh run did not see every colour");
     end
+    refresh_order();
     read_counters();
   endtask
 
@@ -2197,9 +2311,29 @@ module sav_tb;
     ring_read(A_STATUS, value);
     read_counters();
 
+    // Update counter past 1,024
+    auto_desc = 1'b0;
+    for (int i = 0; i < 1100; i++) begin
+      queue_update(i % 8 == 0 ? random_update() : noop_update());
+    end
+    wait_quiet();
+    auto_desc = 1'b1;
+    run_cycles(400);
+
+    // Profiles 4 and 5 share their low address bits with the counters,
+    // which are not 0 here
+    for (int i = 16; i < 24; i++) begin
+      ring_write(A_PROFILE + 9'(i), rnd() | 32'h0080_8080);
+    end
+    for (int i = 16; i < 24; i++) begin
+      ring_read(A_PROFILE + 9'(i), value);
+    end
+    read_counters();
+
     // Counters at rest
     wait_quiet();
     read_counters();
+    if (counters[C_UPDATE] <= 32'd1024) fail("coverage: update counter did not pass 1,024");
   endtask
 
   // ==========================================================================
@@ -2550,14 +2684,72 @@ module sav_tb;
   // ==========================================================================
   // Run 10: saturated workload
   // ==========================================================================
+  // Verdict spacing at the port while checks and updates both wait. A
+  // non-check slot shows as verdicts 4 cycles apart, so every run of
+  // verdicts 2 cycles apart between two such gaps must be 15 long.
+  bit     spacing_watch = 1'b0;
+  bit     spacing_first_whole;
+  longint spacing_last;
+  int     spacing_length;
+  int     spacing_runs;
+  int     spacing_limit;
+
+  task automatic spacing_start(bit first_whole, int limit);
+    spacing_first_whole = first_whole;
+    spacing_last        = -1;
+    spacing_length      = 0;
+    spacing_runs        = 0;
+    spacing_limit       = limit;
+    spacing_watch       = 1'b1;
+  endtask
+
+  always @(negedge clk) begin
+    if (spacing_watch && core_state == C_RUN && vrd_valid === 1'b1) begin
+      if (spacing_last < 0 || edge_no - spacing_last == 2) begin
+        spacing_length++;
+      end else if (edge_no - spacing_last == 4) begin
+        if (spacing_runs > 0 || spacing_first_whole) begin
+          if (spacing_length != RESERVED_EVERY - 1) begin
+            fail($sformatf("cycle %0d (c+%0d): %0d checks between non-check slots, expected %0d",
+                           edge_no, edge_no - c_edge, spacing_length, RESERVED_EVERY - 1));
+          end
+        end
+        spacing_runs++;
+        spacing_length = 1;
+        if (spacing_limit > 0 && spacing_runs >= spacing_limit) spacing_watch = 1'b0;
+      end else begin
+        fail($sformatf("cycle %0d (c+%0d): verdicts %0d cycles apart while checks and updates wait",
+                       edge_no, edge_no - c_edge, edge_no - spacing_last));
+      end
+      spacing_last = edge_no;
+    end
+  end
+
   task automatic test_workload();
     localparam int WINDOW = 64 * 32;
     longint w0;
     int     checks;
     int     updates;
     int     refreshes;
+    int     waited;
     real    mpps;
+
+    // Checks saturate from the first slot after reset while updates wait,
+    // so the first run of checks is already counted from reset
+    turnaround = 0;
+    auto_desc  = 1'b1;
+    repeat (8) queue_update(noop_update());
+    spacing_start(1'b1, 6);
     bring_up();
+    waited = 0;
+    while (spacing_watch && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (spacing_watch) fail($sformatf("only %0d non-check slots in the first 1000 cycles after reset", spacing_runs));
+    spacing_watch = 1'b0;
+    wait_quiet();
+
     load_profiles(0, 4, 0);
     profiles_in_use = 4;
     install(64, 4);
@@ -2570,9 +2762,14 @@ module sav_tb;
 
     w0 = edge_no;
     checks = 0;
+    spacing_start(1'b0, 0);
     while (edge_no < w0 + WINDOW) begin
       @(negedge clk);
       if (vrd_valid === 1'b1) checks++;
+    end
+    spacing_watch = 1'b0;
+    if (spacing_runs < WINDOW / 32 - 1) begin
+      fail($sformatf("%0d non-check slots seen at the port in %0d cycles", spacing_runs, WINDOW));
     end
     updates   = 0;
     refreshes = 0;
@@ -2748,6 +2945,17 @@ module sav_tb;
     ring_noise_pct = noise;
   endtask
 
+  // Any address; a write to a profile that subscribers use becomes a read,
+  // because the bench cannot tell which operations it would meet
+  task automatic random_address_access();
+    logic [8:0] address;
+    bit         write;
+    address = 9'(rnd());
+    write   = rnd() % 2 == 0;
+    if (address >= A_PROFILE && address < A_PROFILE + 4 * profiles_in_use) write = 1'b0;
+    void'(ring_post(write, address, rnd()));
+  endtask
+
   task automatic test_random();
     longint start;
     bring_up(rnd_range(2, 6));
@@ -2776,7 +2984,7 @@ module sav_tb;
           run_cycles(rnd_range(50, 300));
           auto_desc = 1'b1;
         end
-        8: void'(ring_post(rnd() % 2 == 0, 9'(rnd()), rnd()));
+        8: random_address_access();
         default: ;
       endcase
       run_cycles(rnd_range(50, 300));
@@ -2800,6 +3008,7 @@ module sav_tb;
   endfunction
 
   task automatic finish_run();
+    int pt_delay;
     wait_ring_idle();
     run_cycles(20);
     if (owed_samples.size() != 0) fail($sformatf("%0d descriptors never got a verdict", owed_samples.size()));
@@ -2808,6 +3017,17 @@ module sav_tb;
              reason_seen[4], reason_seen[5], latency_max, ring_answers, ring_busy_seen, ring_error_seen);
     $display("summary: %0d checks, %0d updates, %0d refreshes issued; first credit %0d cycles after rst_n rose",
              checks_issued, updates_issued, refreshes_issued, init_cycles_seen);
+
+    // Latency figures: the longest verdict latency, and the one delay at
+    // which pt_out matched pt_in in every compared cycle (-1 if none or several)
+    pt_delay = -1;
+    for (int d = 1; d <= 4; d++) begin
+      if (pt_compared > 0 && pt_matched[d] == pt_compared) begin
+        pt_delay = (pt_delay == -1) ? d : -2;
+      end
+    end
+    if (verdicts_seen > 0) $display("FIGURE verdict_latency %0d", latency_max);
+    $display("FIGURE passthru_latency %0d", pt_delay);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2851,6 +3071,7 @@ module sav_tb;
     acc_seen_held1 = 1'b0;
     first_sample_after_c = -1;
     first_accept_after_c = -1;
+    spacing_watch = 1'b0;
     ring_after_rise = 0;
     rexp_id = 0;
     acc_valid = 1'b0;
@@ -2872,6 +3093,8 @@ module sav_tb;
     foreach (counters[i]) counters[i] = '0;
     foreach (last_use[i]) last_use[i] = -1000;
     foreach (pt_history[i]) pt_history[i] = '0;
+    pt_compared = 0;
+    foreach (pt_matched[i]) pt_matched[i] = 0;
   endfunction
 
   initial begin
