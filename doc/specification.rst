@@ -42,10 +42,11 @@ register.
 |       |           | sample the read at r), window and in-flight lookup       |
 +-------+-----------+----------------------------------------------------------+
 | S3    | r + 1     | Macro read data, forwarding select, session and prefix   |
-|       |           | merge of an update                                       |
+|       |           | merge of an update, profile lookup and elapsed time of   |
+|       |           | both ways                                                |
 +-------+-----------+----------------------------------------------------------+
-| S4    | r + 2     | Way compare (key, MAC, IPv4, IPv6 prefix), profile       |
-|       |           | lookup and refill product of both ways                   |
+| S4    | r + 2     | Way compare (key, MAC, IPv4, IPv6 prefix), refill        |
+|       |           | product of both ways                                     |
 +-------+-----------+----------------------------------------------------------+
 | S5    | r + 3     | Way-by-way bypass, refill add, cap, colour, policer      |
 |       |           | merge of an update                                       |
@@ -111,12 +112,18 @@ and nothing otherwise, then caps. An update merges its own policer entry
 after the bypass, so a check's deduction on the other way survives, and a
 check's deduction on the same way is replaced.
 
-X looks up the rates and bursts of both ways at S4, in the cycle after r
-(interface specification, section 8.6). It takes the profile number of each
-way from the S5 register of A when the sets match, because A's S5 row
-already holds A's bypass and any update merge, and from its own S3 row
-otherwise. A check directly behind a setup of its subscriber is therefore
-refilled and capped with the new profile.
+X looks up the rates and bursts of both ways in its S3 cycle (r to r + 1)
+and registers them at r + 1 with its S3 row. When the sets match, it takes
+the profile number of each way from A's S5 row, which A forms in the same
+cycle from its own S3 row, the bypass from its predecessor's S6 register and
+its update merge. Otherwise it takes the number from its own forwarded row. A
+check directly behind a setup of its subscriber is therefore refilled and
+capped with the new profile. The interface specification (section 8.6) fixes
+the profile values to those present in the cycle after r. A profile write
+that lands at r + 1 is therefore forwarded into the lookup from the register
+access, and an earlier write is read from the profile registers. The elapsed
+time of each way is formed in the same cycle from the time after edge
+r + 1.
 
 The ways that an operation writes are the hit way of a check that passes
 validation (every colour), the way of a setup or teardown, and both ways of a
@@ -143,10 +150,11 @@ by evictions and by initialization.
 
 Tokens are 24-bit counts in 1/16 byte, rates are 16-bit counts in 1/16 byte
 per tick and the stamp is 12 bits wide. S4 forms the refill product
-rate x elapsed for both rates of both ways, saturated at 2^24 - 1. Because
-every burst is at most 2^24 - 1, min(burst, tokens + min(product,
-2^24 - 1)) equals min(burst, tokens + product), so the saturation never
-changes a result.
+rate x elapsed for both rates of both ways, and registers its low 24 bits and
+a flag that the product is 2^24 or more. Because every burst is at most
+2^24 - 1 and B is below 2^24 - 1, a flagged product fills the bucket to its
+burst, so S5 caps it without adding it and the result equals
+min(burst, tokens + product).
 
 S5 adds the product to the tokens, caps the sum at the burst and compares the
 capped peak and committed tokens with B = 16 x len. S6 subtracts B from the
@@ -571,9 +579,11 @@ repaired with the M5 estimate, so that the estimate matches the routed tree.
 Register accesses cross between ``ring_clk`` and ``clk`` through a four-phase
 handshake. The ring side raises a request and holds the access frame (write
 flag, address and data) stable until the acknowledge returns. The core sees
-the request through a two-stage ``sav_sync``, performs the access once, loads
-the response one edge before it raises the acknowledge, and holds it while the
-acknowledge is high. The ring side sees the acknowledge through a second
+the request through a two-stage ``sav_sync`` and copies the frame into core
+registers at the next edge. It performs the access once from those registers
+in the following cycle, so that the register read path stays within ``clk``.
+It loads the response one edge before it raises the acknowledge, and holds it
+while the acknowledge is high. The ring side sees the acknowledge through a second
 ``sav_sync``, takes the response and drops the request, and the core drops the
 acknowledge when it sees the request low. A third ``sav_sync`` carries the
 distributed core reset into the ring domain (section 7.2). Every signal that

@@ -46,6 +46,9 @@ module sav
 
   logic [7:0]                            tick;
   logic [PROFILES-1:0][PROFILE_BITS-1:0] profiles;
+  logic                                  profile_write_any;
+  logic [PROFILE_W-1:0]                  profile_write_index;
+  logic [PROFILE_BITS-1:0]               profile_write_value;
   logic                                  init_done;
   logic                                  update_held;
   logic [COUNTERS-1:0]                   count_event;
@@ -86,23 +89,26 @@ module sav
   sav_pipeline #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_pipeline (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .rst_n_async (core_rst_n_async),
-    .scan_en     (scan_en),
-    .desc_valid  (desc_valid),
-    .desc_data   (desc_data),
-    .desc_credit (desc_credit),
-    .upd_valid   (upd_valid),
-    .upd_data    (upd_data),
-    .upd_ready   (upd_ready),
-    .vrd_valid   (vrd_valid),
-    .vrd_data    (vrd_data),
-    .tick        (tick),
-    .profiles    (profiles),
-    .init_done   (init_done),
-    .update_held (update_held),
-    .count_event (count_event)
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .rst_n_async         (core_rst_n_async),
+    .scan_en             (scan_en),
+    .desc_valid          (desc_valid),
+    .desc_data           (desc_data),
+    .desc_credit         (desc_credit),
+    .upd_valid           (upd_valid),
+    .upd_data            (upd_data),
+    .upd_ready           (upd_ready),
+    .vrd_valid           (vrd_valid),
+    .vrd_data            (vrd_data),
+    .tick                (tick),
+    .profiles            (profiles),
+    .profile_write_any   (profile_write_any),
+    .profile_write_index (profile_write_index),
+    .profile_write_value (profile_write_value),
+    .init_done           (init_done),
+    .update_held         (update_held),
+    .count_event         (count_event)
   );
 
   // Egress bus stages
@@ -152,20 +158,23 @@ module sav
   );
 
   sav_regs u_regs (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .access      (reg_access),
-    .write       (reg_write),
-    .addr        (reg_addr),
-    .wdata       (reg_wdata),
-    .rdata       (reg_rdata),
-    .status      (reg_status),
-    .init_done   (init_done),
-    .update_held (update_held),
-    .count_event (count_event),
-    .tick        (tick),
-    .profiles    (profiles)
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .access              (reg_access),
+    .write               (reg_write),
+    .addr                (reg_addr),
+    .wdata               (reg_wdata),
+    .rdata               (reg_rdata),
+    .status              (reg_status),
+    .init_done           (init_done),
+    .update_held         (update_held),
+    .count_event         (count_event),
+    .tick                (tick),
+    .profiles            (profiles),
+    .profile_write_any   (profile_write_any),
+    .profile_write_index (profile_write_index),
+    .profile_write_value (profile_write_value)
   );
 
   // Scan chains are stitched after placement

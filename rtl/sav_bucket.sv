@@ -12,6 +12,8 @@ module sav_bucket
   input  logic [POL_ENTRY_W-1:0] prior_entry,
   input  logic [TOKEN_W-1:0]     commit_refill,
   input  logic [TOKEN_W-1:0]     peak_refill,
+  input  logic                   commit_over,
+  input  logic                   peak_over,
   input  logic [RATE_W-1:0]      commit_rate,
   input  logic [RATE_W-1:0]      peak_rate,
   input  logic [TOKEN_W-1:0]     commit_burst,
@@ -25,6 +27,8 @@ module sav_bucket
   output logic                   peak_short
 );
 
+  logic               commit_full;
+  logic               peak_full;
   logic [TOKEN_W-1:0] commit_add;
   logic [TOKEN_W-1:0] peak_add;
   logic [TOKEN_W:0]   commit_sum;
@@ -45,17 +49,22 @@ module sav_bucket
     end
   end
 
+  // A refill above the token width fills the bucket to its burst, because
+  // every burst fits in the token width and the packet's bytes are below it
+  assign commit_full   = !bypass && commit_over;
+  assign peak_full     = !bypass && peak_over;
+
   assign commit_sum    = (TOKEN_W+1)'(base_entry[P_COMMIT_LO +: TOKEN_W]) + (TOKEN_W+1)'(commit_add);
   assign peak_sum      = (TOKEN_W+1)'(base_entry[P_PEAK_LO +: TOKEN_W])   + (TOKEN_W+1)'(peak_add);
 
-  assign commit_capped = (commit_sum > (TOKEN_W+1)'(commit_burst)) ? commit_burst
-                                                                   : commit_sum[TOKEN_W-1:0];
-  assign peak_capped   = (peak_sum > (TOKEN_W+1)'(peak_burst))     ? peak_burst
-                                                                   : peak_sum[TOKEN_W-1:0];
+  assign commit_capped = (commit_full || (commit_sum > (TOKEN_W+1)'(commit_burst))) ? commit_burst
+                                                                                   : commit_sum[TOKEN_W-1:0];
+  assign peak_capped   = (peak_full || (peak_sum > (TOKEN_W+1)'(peak_burst)))       ? peak_burst
+                                                                                   : peak_sum[TOKEN_W-1:0];
 
   // min(burst, sum) < bytes, tested on both operands in parallel
-  assign commit_short  = (commit_burst < bytes) || (commit_sum < (TOKEN_W+1)'(bytes));
-  assign peak_short    = (peak_burst < bytes)   || (peak_sum < (TOKEN_W+1)'(bytes));
+  assign commit_short  = (commit_burst < bytes) || (!commit_full && (commit_sum < (TOKEN_W+1)'(bytes)));
+  assign peak_short    = (peak_burst < bytes)   || (!peak_full && (peak_sum < (TOKEN_W+1)'(bytes)));
 
   always_comb begin
     refilled_entry                           = base_entry;

@@ -47,6 +47,11 @@ module sav_forward
   output logic [POL_ROW_W-1:0]                    policer_s3,
   output logic                                    same_s3,
 
+  // Policer fields and flag before the S3 register, for the early lookup
+  output logic [WAYS-1:0][PROFILE_W-1:0]          profile_newest_s2,
+  output logic [WAYS-1:0][STAMP_W-1:0]            stamp_newest_s2,
+  output logic                                    same_s2,
+
   // Session and prefix rows again from r + 3 to r + 5
   output logic [SESS_ROW_W-1:0]                   session_s5,
   output logic [PFX_ROW_W-1:0]                    prefix_s5
@@ -177,6 +182,13 @@ module sav_forward
   assign prefix_s3  = prefix_s3_q;
   assign policer_s3 = policer_s3_q;
   assign same_s3    = same_s3_q;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_newest
+    assign profile_newest_s2[w] = policer_newest[w*POL_ENTRY_W + P_PROFILE_LO +: PROFILE_W];
+    assign stamp_newest_s2[w]   = policer_newest[w*POL_ENTRY_W + P_STAMP_LO +: STAMP_W];
+  end
+
+  assign same_s2 = binding_previous_q;
   assign session_s5 = session_s5_q;
   assign prefix_s5  = prefix_s5_q;
 

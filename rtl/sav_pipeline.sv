@@ -22,6 +22,9 @@ module sav_pipeline
   output logic [VRD_W-1:0]                      vrd_data,
   input  logic [7:0]                            tick,
   input  logic [PROFILES-1:0][PROFILE_BITS-1:0] profiles,
+  input  logic                                  profile_write_any,
+  input  logic [PROFILE_W-1:0]                  profile_write_index,
+  input  logic [PROFILE_BITS-1:0]               profile_write_value,
   output logic                                  init_done,
   output logic                                  update_held,
   output logic [COUNTERS-1:0]                   count_event
@@ -36,6 +39,7 @@ module sav_pipeline
   logic                                    credit_start;
   logic                                    refresh_due;
   logic [STAMP_W-1:0]                      now;
+  logic [STAMP_W-1:0]                      now_next;
 
   // Waiting operations
   logic                                    check_waiting;
@@ -104,6 +108,9 @@ module sav_pipeline
   logic [PFX_ROW_W-1:0]                    prefix_s3;
   logic [POL_ROW_W-1:0]                    policer_s3;
   logic                                    same_s3;
+  logic [WAYS-1:0][PROFILE_W-1:0]          profile_newest_s2;
+  logic [WAYS-1:0][STAMP_W-1:0]            stamp_newest_s2;
+  logic                                    same_s2;
   logic [SESS_ROW_W-1:0]                   session_s5;
   logic [PFX_ROW_W-1:0]                    prefix_s5;
   logic                                    hit_s4;
@@ -133,11 +140,12 @@ module sav_pipeline
   );
 
   sav_time_base u_time_base (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .running (init_done),
-    .tick    (tick),
-    .now     (now)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .running  (init_done),
+    .tick     (tick),
+    .now      (now),
+    .now_next (now_next)
   );
 
   // --------------------------------------------------------------------------
@@ -300,38 +308,41 @@ module sav_pipeline
   sav_forward #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_forward (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .issue_set      (issue_set),
-    .lookup_window  (lookup_window),
-    .lookup_evict   (lookup_evict),
-    .valid_s3       (stage_valid[3]),
-    .set_s3         (set_s3),
-    .valid_s5       (stage_valid[5]),
-    .set_s5         (set_s5),
-    .valid_s2       (stage_valid[2]),
-    .update_s2      (update_s2),
-    .op_s2          (op_s2),
-    .way_s2         (way_s2),
-    .session_s2     (session_s2),
-    .prefix_s2      (prefix_s2),
-    .valid_s4       (stage_valid[4]),
-    .session_read   (session_read),
-    .prefix_read    (prefix_read),
-    .policer_read   (policer_read),
-    .window_session (window_session),
-    .window_prefix  (window_prefix),
-    .window_policer (window_policer),
-    .evict_session  (evict_session),
-    .evict_prefix   (evict_prefix),
-    .evict_policer  (evict_policer),
-    .policer_s6     (policer_s6),
-    .session_s3     (session_s3),
-    .prefix_s3      (prefix_s3),
-    .policer_s3     (policer_s3),
-    .same_s3        (same_s3),
-    .session_s5     (session_s5),
-    .prefix_s5      (prefix_s5)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .issue_set         (issue_set),
+    .lookup_window     (lookup_window),
+    .lookup_evict      (lookup_evict),
+    .valid_s3          (stage_valid[3]),
+    .set_s3            (set_s3),
+    .valid_s5          (stage_valid[5]),
+    .set_s5            (set_s5),
+    .valid_s2          (stage_valid[2]),
+    .update_s2         (update_s2),
+    .op_s2             (op_s2),
+    .way_s2            (way_s2),
+    .session_s2        (session_s2),
+    .prefix_s2         (prefix_s2),
+    .valid_s4          (stage_valid[4]),
+    .session_read      (session_read),
+    .prefix_read       (prefix_read),
+    .policer_read      (policer_read),
+    .window_session    (window_session),
+    .window_prefix     (window_prefix),
+    .window_policer    (window_policer),
+    .evict_session     (evict_session),
+    .evict_prefix      (evict_prefix),
+    .evict_policer     (evict_policer),
+    .policer_s6        (policer_s6),
+    .session_s3        (session_s3),
+    .prefix_s3         (prefix_s3),
+    .policer_s3        (policer_s3),
+    .same_s3           (same_s3),
+    .profile_newest_s2 (profile_newest_s2),
+    .stamp_newest_s2   (stamp_newest_s2),
+    .same_s2           (same_s2),
+    .session_s5        (session_s5),
+    .prefix_s5         (prefix_s5)
   );
 
   // --------------------------------------------------------------------------
@@ -351,33 +362,41 @@ module sav_pipeline
   );
 
   sav_policer u_policer (
-    .clk              (clk),
-    .scan_en          (scan_en),
-    .profiles         (profiles),
-    .now              (now),
-    .valid_s3         (stage_valid[3]),
-    .policer_s3       (policer_s3),
-    .same_s3          (same_s3),
-    .valid_s4         (stage_valid[4]),
-    .check_s4         (check_s4),
-    .update_s4        (update_s4),
-    .refresh_s4       (refresh_s4),
-    .hit_s4           (hit_s4),
-    .hit_way_s4       (hit_way_s4),
-    .reason_s4        (reason_s4),
-    .op_s4            (op_s4),
-    .way_s4           (way_s4),
-    .policer_s4       (policer_s4),
-    .length_s4        (length_s4),
-    .valid_s5         (stage_valid[5]),
-    .profile_s5       (profile_s5),
-    .hit_s5           (hit_s5),
-    .hit_way_s5       (hit_way_s5),
-    .reason_s5        (reason_s5),
-    .colour_s5        (colour_s5),
-    .policer_s6       (policer_s6),
-    .dirty_binding_s6 (dirty_binding_s6),
-    .dirty_policer_s6 (dirty_policer_s6)
+    .clk                 (clk),
+    .scan_en             (scan_en),
+    .profiles            (profiles),
+    .profile_write_any   (profile_write_any),
+    .profile_write_index (profile_write_index),
+    .profile_write_value (profile_write_value),
+    .now                 (now),
+    .now_next            (now_next),
+    .valid_s2            (stage_valid[2]),
+    .profile_newest_s2   (profile_newest_s2),
+    .stamp_newest_s2     (stamp_newest_s2),
+    .same_s2             (same_s2),
+    .valid_s3            (stage_valid[3]),
+    .policer_s3          (policer_s3),
+    .same_s3             (same_s3),
+    .valid_s4            (stage_valid[4]),
+    .check_s4            (check_s4),
+    .update_s4           (update_s4),
+    .refresh_s4          (refresh_s4),
+    .hit_s4              (hit_s4),
+    .hit_way_s4          (hit_way_s4),
+    .reason_s4           (reason_s4),
+    .op_s4               (op_s4),
+    .way_s4              (way_s4),
+    .policer_s4          (policer_s4),
+    .length_s4           (length_s4),
+    .valid_s5            (stage_valid[5]),
+    .profile_s5          (profile_s5),
+    .hit_s5              (hit_s5),
+    .hit_way_s5          (hit_way_s5),
+    .reason_s5           (reason_s5),
+    .colour_s5           (colour_s5),
+    .policer_s6          (policer_s6),
+    .dirty_binding_s6    (dirty_binding_s6),
+    .dirty_policer_s6    (dirty_policer_s6)
   );
 
   sav_verdict u_verdict (

@@ -10,7 +10,17 @@ module sav_policer
   input  logic                                  scan_en,
 
   input  logic [PROFILES-1:0][PROFILE_BITS-1:0] profiles,
+  input  logic                                  profile_write_any,
+  input  logic [PROFILE_W-1:0]                  profile_write_index,
+  input  logic [PROFILE_BITS-1:0]               profile_write_value,
   input  logic [STAMP_W-1:0]                    now,
+  input  logic [STAMP_W-1:0]                    now_next,
+
+  // S3: forwarded row before its register
+  input  logic                                  valid_s2,
+  input  logic [WAYS-1:0][PROFILE_W-1:0]        profile_newest_s2,
+  input  logic [WAYS-1:0][STAMP_W-1:0]          stamp_newest_s2,
+  input  logic                                  same_s2,
 
   // S4: forwarded row, same set as the operation issued two edges before
   input  logic                                  valid_s3,
@@ -47,13 +57,18 @@ module sav_policer
 );
 
   typedef struct packed {
-    logic [RATE_W-1:0]  commit_rate;
-    logic [RATE_W-1:0]  peak_rate;
-    logic [TOKEN_W-1:0] commit_burst;
-    logic [TOKEN_W-1:0] peak_burst;
     logic [TOKEN_W-1:0] commit_refill;
     logic [TOKEN_W-1:0] peak_refill;
+    logic               commit_over;
+    logic               peak_over;
   } refill_t;
+
+  logic    [WAYS-1:0][PROFILE_W-1:0]    profile;
+  logic    [WAYS-1:0][PROFILE_BITS-1:0] rates;
+  logic    [WAYS-1:0][STAMP_W-1:0]      elapsed;
+  logic                                 s3_clk;
+  logic    [WAYS-1:0][PROFILE_BITS-1:0] rates_s3_q;
+  logic    [WAYS-1:0][STAMP_W-1:0]      elapsed_s3_q;
 
   refill_t [WAYS-1:0]            refill;
   refill_t [WAYS-1:0]            refill_s4_q;
@@ -97,29 +112,53 @@ module sav_policer
   logic                          dirty_policer_s6_q;
 
   // --------------------------------------------------------------------------
+  // S3 rate lookup and elapsed time
+  // --------------------------------------------------------------------------
+
+  // Profile of each way after every earlier operation. When the set matches
+  // the operation issued two edges before, that operation's S5 row is formed
+  // in this cycle with its bypass and update merge, so its profile numbers
+  // are taken from it.
+  for (genvar w = 0; w < WAYS; w++) begin : g_lookup
+    assign profile[w] = same_s2 ? row_s5[w*POL_ENTRY_W + P_PROFILE_LO +: PROFILE_W]
+                                : profile_newest_s2[w];
+
+    // The rates are those present one cycle after the slot edge, so a
+    // profile write that lands at the next edge is taken here
+    assign rates[w]   = (profile_write_any && (profile_write_index == profile[w]))
+                      ? profile_write_value
+                      : profiles[profile[w]];
+
+    // Elapsed ticks at the next edge, modulo the stamp width
+    assign elapsed[w] = now_next - stamp_newest_s2[w];
+  end
+
+  sav_clock_gate u_s3_gate (
+    .clk     (clk),
+    .enable  (valid_s2),
+    .scan_en (scan_en),
+    .gclk    (s3_clk)
+  );
+
+  // Held from r + 1 to r + 3, through S4 and S5
+  always_ff @(posedge s3_clk) begin
+    rates_s3_q   <= rates;
+    elapsed_s3_q <= elapsed;
+  end
+
+  // --------------------------------------------------------------------------
   // S4 refill products
   // --------------------------------------------------------------------------
 
-  // Profile of each way after every earlier operation. The S5 register holds
-  // the row of the operation issued two edges before, already bypassed and
-  // merged, so the rates are those present at r + 1.
   for (genvar w = 0; w < WAYS; w++) begin : g_refill
-    logic [PROFILE_W-1:0] profile;
-
-    assign profile = same_s3 ? row_s5_q[w*POL_ENTRY_W + P_PROFILE_LO +: PROFILE_W]
-                             : policer_s3[w*POL_ENTRY_W + P_PROFILE_LO +: PROFILE_W];
-
     sav_refill u_refill (
-      .profile       (profile),
-      .profiles      (profiles),
-      .now           (now),
-      .stamp         (policer_s3[w*POL_ENTRY_W + P_STAMP_LO +: STAMP_W]),
-      .commit_rate   (refill[w].commit_rate),
-      .peak_rate     (refill[w].peak_rate),
-      .commit_burst  (refill[w].commit_burst),
-      .peak_burst    (refill[w].peak_burst),
+      .commit_rate   (rates_s3_q[w][R_CIR_LO +: RATE_W]),
+      .peak_rate     (rates_s3_q[w][R_PIR_LO +: RATE_W]),
+      .elapsed       (elapsed_s3_q[w]),
       .commit_refill (refill[w].commit_refill),
-      .peak_refill   (refill[w].peak_refill)
+      .peak_refill   (refill[w].peak_refill),
+      .commit_over   (refill[w].commit_over),
+      .peak_over     (refill[w].peak_over)
     );
   end
 
@@ -169,10 +208,12 @@ module sav_policer
       .prior_entry    (row_s6_q[w*POL_ENTRY_W +: POL_ENTRY_W]),
       .commit_refill  (refill_s4_q[w].commit_refill),
       .peak_refill    (refill_s4_q[w].peak_refill),
-      .commit_rate    (refill_s4_q[w].commit_rate),
-      .peak_rate      (refill_s4_q[w].peak_rate),
-      .commit_burst   (refill_s4_q[w].commit_burst),
-      .peak_burst     (refill_s4_q[w].peak_burst),
+      .commit_over    (refill_s4_q[w].commit_over),
+      .peak_over      (refill_s4_q[w].peak_over),
+      .commit_rate    (rates_s3_q[w][R_CIR_LO +: RATE_W]),
+      .peak_rate      (rates_s3_q[w][R_PIR_LO +: RATE_W]),
+      .commit_burst   (rates_s3_q[w][R_CBS_LO +: TOKEN_W]),
+      .peak_burst     (rates_s3_q[w][R_PBS_LO +: TOKEN_W]),
       .bytes          (bytes),
       .now            (now_s4_q),
       .base_entry     (base_entry[w]),

@@ -38,8 +38,13 @@ module sav_reg_xfer
   logic                   complete;
 
   logic                   request_seen;
+  logic                   capture;
   logic                   served_q;
+  logic                   access_q;
   logic                   ack_q;
+  logic                   held_write_q;
+  logic [REG_ADDR_W-1:0]  held_addr_q;
+  logic [REG_DATA_W-1:0]  held_data_q;
   logic [1:0]             response_status_q;
   logic [REG_DATA_W-1:0]  response_data_q;
 
@@ -114,27 +119,41 @@ module sav_reg_xfer
     .q   (request_seen)
   );
 
-  // One access per request. The response is loaded one edge before the
-  // acknowledge rises and holds while it is high.
-  assign reg_access = request_seen && !served_q;
-
-  // Held request fields
-  assign reg_write  = access_write;
-  assign reg_addr   = access_addr;
-  assign reg_wdata  = access_data;
+  // The held request fields are taken into core registers at the edge after
+  // the request is seen, and the access runs from those registers in the next
+  // cycle. Only this capture crosses, so the register read mux stays within
+  // the core clock.
+  assign capture = request_seen && !served_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      served_q <= 1'b0;
-      ack_q    <= 1'b0;
-    end else begin
-      served_q <= request_seen;
-      ack_q    <= request_seen && served_q;
+    if (capture) begin
+      held_write_q <= access_write;
+      held_addr_q  <= access_addr;
+      held_data_q  <= access_data;
     end
   end
 
+  // One access per request. The response is loaded one edge before the
+  // acknowledge rises and holds while it is high.
   always_ff @(posedge clk) begin
-    if (reg_access) begin
+    if (!rst_n) begin
+      served_q <= 1'b0;
+      access_q <= 1'b0;
+      ack_q    <= 1'b0;
+    end else begin
+      served_q <= request_seen;
+      access_q <= capture;
+      ack_q    <= request_seen && served_q && !access_q;
+    end
+  end
+
+  assign reg_access = access_q;
+  assign reg_write  = held_write_q;
+  assign reg_addr   = held_addr_q;
+  assign reg_wdata  = held_data_q;
+
+  always_ff @(posedge clk) begin
+    if (access_q) begin
       response_status_q <= reg_status;
       response_data_q   <= reg_rdata;
     end

@@ -21,7 +21,10 @@ module sav_regs
   input  logic                                  update_held,
   input  logic [COUNTERS-1:0]                   count_event,
   output logic [7:0]                            tick,
-  output logic [PROFILES-1:0][PROFILE_BITS-1:0] profiles
+  output logic [PROFILES-1:0][PROFILE_BITS-1:0] profiles,
+  output logic                                  profile_write_any,
+  output logic [PROFILE_W-1:0]                  profile_write_index,
+  output logic [PROFILE_BITS-1:0]               profile_write_value
 );
 
   localparam int         FIELD_W         = 2;
@@ -47,6 +50,7 @@ module sav_regs
   logic [PROFILES-1:0]              profile_enable;
   logic [PROFILES-1:0]              profile_clk;
   logic [PROFILE_BITS-1:0]          profile_read;
+  logic [PROFILE_BITS-1:0]          profile_merged;
 
   // Address decode
   assign profile_index = addr[REG_ADDR_W-1:FIELD_W];
@@ -121,8 +125,24 @@ module sav_regs
     assign profiles[p] = profile_q;
   end
 
-  // Read data
+  // Profile written at the next edge, for lookups made one cycle early
   assign profile_read = profiles[profile_index[PROFILE_W-1:0]];
+
+  always_comb begin
+    profile_merged = profile_read;
+    case (field)
+      FIELD_CIR: profile_merged[R_CIR_LO +: RATE_W]  = wdata[RATE_W-1:0];
+      FIELD_PIR: profile_merged[R_PIR_LO +: RATE_W]  = wdata[RATE_W-1:0];
+      FIELD_CBS: profile_merged[R_CBS_LO +: TOKEN_W] = wdata[TOKEN_W-1:0];
+      FIELD_PBS: profile_merged[R_PBS_LO +: TOKEN_W] = wdata[TOKEN_W-1:0];
+    endcase
+  end
+
+  assign profile_write_any   = |profile_write;
+  assign profile_write_index = profile_index[PROFILE_W-1:0];
+  assign profile_write_value = profile_merged;
+
+  // Read data
 
   always_comb begin
     rdata = '0;

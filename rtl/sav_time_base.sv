@@ -10,7 +10,8 @@ module sav_time_base
   input  logic               rst_n,
   input  logic               running,
   input  logic [7:0]         tick,
-  output logic [STAMP_W-1:0] now
+  output logic [STAMP_W-1:0] now,
+  output logic [STAMP_W-1:0] now_next
 );
 
   // Longest tick, 32 x 256 cycles
@@ -42,5 +43,15 @@ module sav_time_base
   end
 
   assign now = now_q;
+
+  // Time after the next edge, for the policer's early elapsed time
+  always_comb begin
+    now_next = now_q;
+    if (!rst_n) begin
+      now_next = '0;
+    end else if (running && tick_end) begin
+      now_next = now_q + 1'b1;
+    end
+  end
 
 endmodule

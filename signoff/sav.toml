@@ -64,7 +64,7 @@ reason = "core reset state into the ring clock, so that accesses during a core r
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.frame_q"]
-reason = "request write flag, address and data, loaded only while the request is low and used only behind the synchronized request"
+reason = "request write flag, address and data, loaded only while the request is low and copied into core registers only behind the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
