@@ -2181,6 +2181,83 @@ module sav_tb;
     wait_quiet();
   endtask
 
+  // A peak refill product of 2^24 or more must fill the bucket to its burst.
+  // Two subscribers with empty peak buckets are set up just behind the walk
+  // and checked about 260 ticks later, before the walk returns. There the
+  // product's low 24 bits alone stay below the cost of a 65,535-byte check,
+  // so only the cap keeps the first check from red. The second subscriber
+  // starts near its burst, and its second and third checks follow in
+  // adjacent slots, where the refill is at most one tick of rate.
+  task automatic peak_products(int way);
+    localparam int      LENGTH = 65535;
+    logic [SET_W-1:0]   s;
+    int                 w [2];
+    upd_t               u [2];
+    longint             r [2];
+    int                 id [2][3];
+    logic [1:0]         colour [2][3];
+    logic [STAMP_W-1:0] now;
+    way_t               entry;
+    logic [STAMP_W-1:0] age;
+    int                 elapsed;
+    int                 waited;
+    wait_quiet();
+    load_profile(7, '{cir: 16'd0, pir: 16'hFFFF, cbs: 24'd100000, pbs: 24'd2500000});
+    wait_quiet();
+
+    // Two sets just behind the walk, each with the way free
+    s = SET_W'((refresh_set + 12) % SETS);
+    while (s == SET_W'(SETS - 1) || host[s][way].valid || host[s + 1'b1][way].valid) begin
+      s = s + 1'b1;
+    end
+    waited = 0;
+    while (refresh_set != (int'(s) + 2) % SETS && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 4000) fail($sformatf("bench: sets %0d and %0d not refreshed within 4000 cycles", s, s + 1'b1));
+    for (int i = 0; i < 2; i++) begin
+      w[i] = way;
+      u[i] = policed_setup(int'(s) + i, w[i], 7, rnd() % 2, 24'd0, (i == 0) ? 24'd0 : 24'd2400000, 2);
+      queue_update(u[i]);
+    end
+    wait_quiet();
+
+    // Three checks in adjacent slots per subscriber, about 260 ticks on
+    for (int i = 0; i < 2; i++) begin
+      r[i]  = next_slot(edge_no + 8 + 16 * i);
+      entry = tbl[int'(s) + i][w[i]];
+      age   = time_at_issue(r[i]) - entry.stamp;
+      while (age < 260) begin
+        r[i] += 2;
+        age   = time_at_issue(r[i]) - entry.stamp;
+      end
+      if (i == 1 && r[1] < r[0] + 16) r[1] = r[0] + 16;
+      age     = time_at_issue(r[i]) - entry.stamp;
+      elapsed = int'(age);
+      if (elapsed < 257 || elapsed > 272) begin
+        fail($sformatf("bench: peak check planned %0d ticks after its setup, outside 257 to 272", elapsed));
+      end
+      for (int j = 0; j < 3; j++) begin
+        now          = time_at_issue(r[i] + 2 * j);
+        colour[i][j] = police(entry, now, prof[7], 16'(LENGTH));
+        id[i][j]     = plan_desc(r[i] + 2 * j - 3, probe(u[i], LENGTH));
+      end
+    end
+    if (colour[0][0] == COL_RED || colour[1][1] == COL_RED || colour[1][2] != COL_RED) begin
+      fail("bench: peak checks do not turn on the cap");
+    end
+    sort_desc_sched();
+    wait_quiet();
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        expect_issue(id[i][j], r[i] + 2 * j, "peak check in adjacent slots");
+      end
+      queue_update(teardown_of(u[i]));
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_refresh();
     localparam longint WRAP = 4096 * 32;
     upd_t   slow [4];
@@ -2226,6 +2303,8 @@ module sav_tb;
       fail("coverage: refresh run did not see every colour");
     end
     refresh_order();
+    peak_products(1);
+    peak_products(0);
     read_counters();
   endtask
 
@@ -2252,6 +2331,12 @@ module sav_tb;
     ring_read(A_TICK, value);
     ring_write(A_TICK, 32'h0000_0003);
     ring_read(A_TICK, value);
+
+    // A read request's data field is free, and the master fills it with
+    // random values. TICK must keep its value through such reads.
+    for (int i = 0; i < 4; i++) begin
+      ring_read(A_TICK, value);
+    end
 
     // Profiles that no subscriber uses: every word, masks included
     for (int p = 8; p < PROFILES; p++) begin
