@@ -195,3 +195,10 @@ clean:
 	rm -rf $(SAV_DIR) $(PLATFORM_DIR) $(PLATFORM_DIR).new build/synth_depth_*
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Back end, sign-off and own checks
+# ----------------------------------------------------------------------------
+
+-include flow/backend.mk
+include flow/signoff.mk

@@ -11,8 +11,12 @@ across boundaries and corners, the clock and power plans, and the design's
 own hazards. Each finding below is a case that fails under the plan as first
 written. A second review of the plan and the requirements added the cases
 numbered SR. The table gives the fix now in the specification and the test or
-run that covers it. The state column says whether that test or run exists
-and passes at the commit named in the README.
+run that covers it. Every testbench run and model named below passes at the
+commit of the README's figures. The items covered by layout runs (DR-7
+scan shift on the final netlist, DR-10 IR analysis, SR-4 reset timing in
+every mode and corner) wait for the routed database. DR-11 and DR-12 are
+covered by the placement record, which shows the policer path still 88 ps
+short and the M6 estimate over the macro band.
 
 2. Findings
 ===========

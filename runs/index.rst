@@ -1,0 +1,78 @@
+======================
+Benitoite-SAV run table
+======================
+
+1. Runs
+========
+
+Each row below is one run of the flow that decided something. Timing is
+setup at the slow corner (SS, 5% OCV, 33 ps uncertainty) in mode ``func``
+unless a column says otherwise. A dash means that the stage of that figure
+was not reached. Figures before clock-tree synthesis use ideal clocks and
+placement-estimated wires. The records named in the last column give the
+tool's lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 12 10 8 9 10 7 9 6 9 18
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Depth
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - 720fe9a
+     - synthesis
+     - 6 to 12
+     - -47 to -94
+     - -
+     - -
+     - -
+     - -
+     - 17,044 to 18,547
+     - synthesis_depth.rst
+   * - P1
+     - 720fe9a
+     - global placement (failed)
+     - 8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - placement.rst, section 2
+   * - P2
+     - 720fe9a
+     - detailed placement
+     - 8
+     - -172.3
+     - -23,982
+     - -
+     - -
+     - -
+     - 7,146 cells
+     - placement.rst, section 3
+   * - P3
+     - 778e917
+     - detailed placement
+     - 7
+     - -88.1
+     - -667
+     - -
+     - -
+     - -
+     - 6,881 cells
+     - placement.rst, section 4
+
+Area is the macro and cell area reported by synthesis for S1 and the
+standard-cell area at global placement, before scan stitching, for the P
+runs. The synthesis slack of
+S1 is an estimate with ideal clocks and no wires.
