@@ -1,0 +1,395 @@
+# ============================================================================
+# backend_util.tcl
+# Shared procedures of the clock, route and finish stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Cell sets
+# ----------------------------------------------------------------------------
+
+# Delay cells for hold repair, which the platform's *xp* pattern bars. One
+# gives about as much delay as three BUFx2, so hold repair needs fewer cells.
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
+# Hold repair stops with RSZ-0060 once its buffers reach this share of the
+# instances; the default of 20 % ran out at 10,300 buffers
+set hold_buffer_share 40
+
+# Cells that repair must not use in any flavour
+set kept_out_cells {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  DFFHQx4_ASAP7*
+  DFFLQ*_ASAP7*
+}
+
+# SLVT on or off for the resizer; the platform leaves it off
+proc set_slvt_allowed {allowed} {
+  global kept_out_cells
+  if {$allowed} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $kept_out_cells
+  } else {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  }
+}
+
+# Delay cells on for hold repair only; setup repair slows down with them
+proc set_hold_cells_allowed {allowed} {
+  global hold_cells
+  if {$allowed} {
+    unset_dont_use [get_lib_cells $hold_cells]
+  } else {
+    set_dont_use [get_lib_cells $hold_cells]
+  }
+}
+
+# Fill in every gap of the rows, widest first. Each flavour has its own,
+# since the filler must match its neighbours' implant (DPL-0050).
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# Physical-only cells: taps, fill and decap
+proc is_physical_only {master} {
+  return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST} \
+                || [string match TAPCELL* [$master getName]]}]
+}
+
+# Names of every physical-only master, left out of netlists
+proc physical_master_names {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[is_physical_only $master]} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# Clock nets stay off M2 and M3, as the clock estimate assumes upper metal
+set clock_bottom_layer M4
+
+# Share of each layer's tracks held back from global routing. M2 carries the
+# follow-pin rails and most pin access, and M6 and M7 carry the supply mesh.
+set layer_adjustments {
+  M2  0.50
+  M3  0.30
+  M4  0.25
+  M5  0.25
+  M6  0.20
+  M7  0.20
+}
+
+proc set_route_layers {} {
+  global bottom_routing_layer top_routing_layer clock_bottom_layer layer_adjustments
+  set_routing_layers \
+    -signal $bottom_routing_layer-$top_routing_layer \
+    -clock  $clock_bottom_layer-$top_routing_layer
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# ASAP7 ships one extraction rule set, so every corner reads the same SPEF.
+# Each corner reads it separately, as one read leaves the fast corner's hold
+# a few picoseconds off.
+set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+proc extract_all_corners {spef} {
+  global rcx_rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  foreach name [sta::scenes] {
+    read_spef -corner $name $spef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing results
+# ----------------------------------------------------------------------------
+
+# Markers in the detailed router's report; no report means none
+proc route_violations {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set channel [open $path r]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Sorted instance pins of every signal net, by net name
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree walks
+# ----------------------------------------------------------------------------
+
+# Nets below a clock net, through the tree's buffers, that reach register
+# clock pins
+proc leaf_clock_nets {root} {
+  set leaves {}
+  set nets   [list $root]
+  set seen   [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set has_sink 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[string match BUF* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set has_sink 1
+      }
+    }
+    if {$has_sink && [$net getFirstOutput] ne "NULL"} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Register clock pins that the tree builder left on a branch net, beside the
+# buffers of that branch, see the branch's whole wire. Each moves to the
+# nearest leaf net below the same branch.
+proc move_branch_sinks {block} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaves {}
+    set sinks  {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL" && [leaf_clock_nets [$output getNet]] eq [list [$output getNet]]} {
+          lappend leaves [list [$output getNet] {*}[$inst getLocation]]
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $leaves] == 0 || [llength $sinks] == 0} {
+      continue
+    }
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      set best      NULL
+      set best_dist 0
+      foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_x leaf_y
+        set dist [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "NULL" || $dist < $best_dist} {
+          set best      $leaf_net
+          set best_dist $dist
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Cells that drive clock nets: tree buffers and clock gates
+proc clock_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Skew, insertion delay and clock-pin slew of the clocks at each corner
+proc clock_tree_report {} {
+  set lines {}
+  foreach scene_name [sta::scenes] {
+    sta::redirect_string_begin
+    report_clock_latency -scenes $scene_name -digits 1
+    report_clock_skew -setup -scenes $scene_name -digits 1
+    set text [sta::redirect_string_end]
+    lappend lines "corner $scene_name"
+    foreach line [split $text "\n"] {
+      if {[string trim $line] ne ""} {
+        lappend lines "  $line"
+      }
+    }
+  }
+
+  # Worst slew over both corners at each clock's register clock pins
+  set worst [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
+      continue
+    }
+    set name [get_name [lindex $clocks 0]]
+    set slew [get_property $pin slew_max]
+    dict incr worst $name,pins
+    if {![dict exists $worst $name,slew] || $slew > [dict get $worst $name,slew]} {
+      dict set worst $name,slew $slew
+      dict set worst $name,pin  [get_full_name $pin]
+    }
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {[dict exists $worst $name,slew]} {
+      lappend lines [format "clock %s: clock-pin slew %.1f ps at worst over %d register clock pins (%s)" \
+        $name [dict get $worst $name,slew] [dict get $worst $name,pins] [dict get $worst $name,pin]]
+    }
+  }
+  return [join $lines "\n"]
+}
+
+# Worst slack and total negative slack, setup and hold, at each corner
+proc timing_summary {{title "Timing"}} {
+  set lines [list "$title, ps" [format "  %-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
+  foreach name [sta::scenes] {
+    set scene  [sta::find_scene $name]
+    set values {}
+    foreach side {max min} {
+      lappend values [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
+      lappend values [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+    }
+    lappend lines [format "  %-8s %10.1f %12.1f %10.1f %12.1f" $name {*}$values]
+  }
+  return [join $lines "\n"]
+}
+
+# Cell count, area, utilization and flavour shares of the standard cells
+proc cell_summary {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set cells 0
+  set area  0.0
+  set fixed 0.0
+  set physical 0.0
+  set flavour [dict create R 0 L 0 SL 0]
+  set buffers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set fixed [expr {$fixed + $size}]
+      continue
+    }
+    if {[is_physical_only $master]} {
+      set physical [expr {$physical + $size}]
+      continue
+    }
+    incr cells
+    set area [expr {$area + $size}]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> tag]} {
+      dict incr flavour $tag
+    }
+    if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
+      incr buffers
+    }
+  }
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set lines {}
+  lappend lines [format "standard cells     %d (buffers %d)" $cells $buffers]
+  lappend lines [format "cell area          %.1f um2" $area]
+  lappend lines [format "macro area         %.1f um2" $fixed]
+  lappend lines [format "physical cells     %.1f um2 (taps, fill)" $physical]
+  lappend lines [format "utilization        %.1f %% (cells and macros over the core)" [expr {100.0 * ($area + $fixed) / $core_area}]]
+  foreach tag {R L SL} name {RVT LVT SLVT} {
+    lappend lines [format "%-18s %d (%.1f %%)" $name [dict get $flavour $tag] [expr {100.0 * [dict get $flavour $tag] / max(1, $cells)}]]
+  }
+  return [join $lines "\n"]
+}
+
+# SLVT share of the standard cells
+proc slvt_share {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set slvt  0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_physical_only $master]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {double($slvt) / max(1, $cells)}]
+}
+
+# Stop with a kept database when SLVT exceeds its share
+proc check_slvt_share {ceiling failed_db} {
+  set share [slvt_share]
+  if {$share > $ceiling} {
+    write_db $failed_db
+    utl::error FLW 43 [format "SLVT is %.1f %% of the cells, above the %.0f %% ceiling; database kept as %s." \
+      [expr {100.0 * $share}] [expr {100.0 * $ceiling}] $failed_db]
+  }
+}

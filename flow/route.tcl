@@ -1,0 +1,173 @@
+# ============================================================================
+# route.tcl
+# Global and detailed routing on M2 to M7
+# ============================================================================
+
+source flow/settings.tcl
+source flow/backend_util.tcl
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set sdc_func       [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/sav_func.sdc"}]
+set route_threads  [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+
+set hold_margin    10
+set slvt_ceiling   0.25
+
+file mkdir $build_dir/reports
+
+read_db $build_dir/6_cts.odb
+source flow/platform.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The constraints' reference register is chosen from the arrivals when they
+# are read, so they are read again whenever the parasitics improve
+proc read_constraints {} {
+  global sdc_func scan_enable_port
+  set ::clock_tree_built 1
+  read_sdc $sdc_func
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+
+read_constraints
+
+set_route_layers
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Overflow is judged here rather than by the router, so that a congested
+# result is kept for inspection
+proc route_globally {args} {
+  utl::teeStringBegin
+  global_route -allow_congestion -verbose {*}$args
+  set log [utl::teeStringEnd]
+  set overflow -1
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical total]} {
+      set overflow $total
+    }
+  }
+  return $overflow
+}
+
+pin_access
+set overflow [route_globally -congestion_report_file $build_dir/reports/7_congestion.rpt]
+set overflow_report [list "global route overflow        $overflow"]
+if {$overflow != 0} {
+  write_db $build_dir/7_route_failed.odb
+  utl::error FLW 50 "Global routing left an overflow of $overflow; congestion in $build_dir/reports/7_congestion.rpt."
+}
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+read_constraints
+set grt_timing [timing_summary "Global route, before repair"]
+set_slvt_allowed 1
+
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+set_hold_cells_allowed 1
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
+set_hold_cells_allowed 0
+global_route -start_incremental
+detailed_placement
+set overflow [route_globally -end_incremental -congestion_report_file $build_dir/reports/7_congestion_timing.rpt]
+lappend overflow_report "overflow after repair        $overflow"
+if {$overflow != 0} {
+  write_db $build_dir/7_route_failed.odb
+  utl::error FLW 51 "Global routing after repair left an overflow of $overflow."
+}
+check_placement
+check_slvt_share $slvt_ceiling $build_dir/7_route_failed.odb
+
+estimate_parasitics -global_routing
+set repaired_timing [timing_summary "Global route, after repair"]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The seven-metal technology LEF carries the kit's antenna rules, if any
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_layers
+  }
+}
+if {$antenna_layers > 0} {
+  repair_antennas -iterations 5
+  check_placement
+  set antenna_note "antenna rules on $antenna_layers layers, repaired"
+} else {
+  set antenna_note "no antenna rules in the technology LEF, no repair"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set_thread_count $route_threads
+detailed_route \
+  -output_drc $build_dir/reports/7_route_drc.rpt \
+  -verbose    1
+
+set violations [route_violations $build_dir/reports/7_route_drc.rpt]
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+# Checks on the routed database, before extraction drops the router's patches
+if {$violations > 0 || $unrouted > 0} {
+  write_db $build_dir/7_route_failed.odb
+  utl::error FLW 52 "Detailed routing left $violations DRC violations and $unrouted unrouted nets; see $build_dir/reports/7_route_drc.rpt."
+}
+write_db $build_dir/7_route.odb
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+extract_all_corners $build_dir/7_route.spef
+read_constraints
+
+set report [open $build_dir/reports/7_route.rpt w]
+foreach line $overflow_report {
+  puts $report $line
+}
+puts $report "router DRC violations        $violations"
+puts $report "unrouted nets                $unrouted"
+puts $report "antennas                     $antenna_note"
+puts $report ""
+puts $report $grt_timing
+puts $report $repaired_timing
+puts $report [timing_summary "Routed, extracted"]
+puts $report ""
+puts $report [clock_tree_report]
+puts $report ""
+puts $report [cell_summary]
+close $report
+puts [exec cat $build_dir/reports/7_route.rpt]
+
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1

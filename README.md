@@ -67,8 +67,11 @@ Open (each miss is listed in `signoff/pending`):
   trial-netlist goal of about -55 ps is not met (`runs/placement.rst`,
   section 4).
 - Clock tree, routing, fill, GDS, the ECO stage, the hand-off views and the
-  whole `signoff run` on the current RTL have not run. Back-end scripts exist
-  in development and are not part of this commit.
+  whole `signoff run` on the current RTL have not run. The back-end stage
+  scripts (`flow/cts.tcl`, `route.tcl`, `finish.tcl`, `eco.tcl`,
+  `views.tcl`, `gds.py`, `flow/backend.mk`) are committed as developed on a
+  depth-8 development database; they have not run on the current RTL, and
+  their results are not figures of this design.
 - IR drop, DRC, LVS, gate-level simulation, equivalence and crossings wait
   for the routed database.
 - RTL freeze is not declared.
