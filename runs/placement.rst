@@ -22,9 +22,10 @@ stopped on the stage's own supply check, as intended.
     Placement check failed: 12766 supply pins on no net
     [ERROR FLW-0030] 1 placement checks failed; database kept as 4_place_failed.odb.
 
-The scan-flop swap replaced cell masters after ``global_connect`` had run,
-so the new flops had no supply nets. ``global_connect`` now runs after the
-swap. The same run showed scan chain 31, the ``ring_clk`` chain, timed as a
+The unconnected supply pins belonged to repair buffers that the
+timing-driven placement kept; ``global_connect`` had already run after the
+scan-flop swap. Placement now keeps no repair buffers and connects the
+supplies again before its check. The same run showed scan chain 31, the ``ring_clk`` chain, timed as a
 ``clk`` to ``ring_clk`` path (-665.9 ps from ``scan_in[31]``). The shift
 constraints now time that chain against ``ring_clk``.
 
