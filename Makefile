@@ -113,7 +113,7 @@ scripts = $(1) $(shell sed -n 's|^ *source \(flow/[A-Za-z0-9_]*\.tcl\).*|\1|p' $
 define openroad_run
 	@mkdir -p $(LOGS)
 	env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(SAV_DIR) THREADS=$(THREADS) \
-	    SDC_FILE=$(SDC_FUNC) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+	    PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) SDC_FILE=$(SDC_FUNC) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
 	    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(LOGS)/$(3).log 2>&1 \
 	    || (tail -n 40 $(LOGS)/$(3).log; exit 1)
 	@test -f $(2) || (echo "$(1) wrote no $(2)"; exit 1)
@@ -142,7 +142,8 @@ $(SAV_DIR)/3_pdn.odb: $(STAMPS)/pdn.stamp
 	$(call openroad_run,$(PDN_SCRIPT),$@,3_pdn)
 
 $(STAMPS)/place.stamp: FORCE | $(SAV_DIR)/3_pdn.odb
-	$(call stage_stamp,$(PLACE_SCRIPT),$(SDC_FUNC) $(SDC_SHIFT) $(SAV_DIR)/3_pdn.odb)
+	@$(PYTHON) flow/stamp.py $@ --value "PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)" $(call scripts,$(PLACE_SCRIPT)) \
+	    $(STAMPS)/setup.stamp $(SDC_FUNC) $(SDC_SHIFT) $(SAV_DIR)/3_pdn.odb
 
 $(SAV_DIR)/4_place.odb: $(STAMPS)/place.stamp
 	$(call openroad_run,$(PLACE_SCRIPT),$@,4_place)
@@ -171,13 +172,13 @@ ci:
 ci-steps: ci-function ci-model ci-flow ci-early ci-floorplan
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,goals
 
 ci-model:
 	$(PYTEST) tests/
 
 ci-flow:
-	$(MAKE) place
+	$(MAKE) place PLACE_TIMING_DRIVEN=0
 
 ci-early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SAV_DIR)/4_place.odb

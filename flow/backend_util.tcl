@@ -81,6 +81,9 @@ set clock_bottom_layer M4
 
 # Share of each layer's tracks held back from global routing. M2 carries the
 # follow-pin rails and most pin access, and M6 and M7 carry the supply mesh.
+# With these the first route used 37 % of M2 and M3, 32 % of M4, 20 % of M5,
+# 35 % of M6 and 7 % of M7, and its overflow went to 0 in the router's extra
+# iterations.
 set layer_adjustments {
   M2  0.50
   M3  0.30

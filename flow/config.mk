@@ -42,3 +42,8 @@ FLOORPLAN_SCRIPT  = flow/floorplan.tcl
 PDN_SCRIPT        = flow/pdn.tcl
 PLACE_SCRIPT      = flow/place.tcl
 DETAIL_SCRIPT     = flow/detail.tcl
+
+# Timing-driven global placement takes about twenty minutes of the stage.
+# Continuous integration places without it (0), which keeps every check of
+# the floorplan, constraints and chains but not the placed slack.
+PLACE_TIMING_DRIVEN ?= 1

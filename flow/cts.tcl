@@ -18,12 +18,13 @@ set clock_layer     M5
 set root_buffer     BUFx12_ASAP7_75t_L
 set port_buffer     BUFx12_ASAP7_75t_L
 set sram_buffer     BUFx12_ASAP7_75t_L
-set tree_buffers    {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_buffers    {BUFx12_ASAP7_75t_L}
 
-# Leaf clusters of 12 registers within 25 um keep the clock-pin slew near
-# 40 ps at SS; the default 20 within 50 um gave 75 ps at the 99th percentile
-set cluster_size    12
-set cluster_reach   25
+# Leaf clusters are small, because the routed leaves reach the clock pins
+# through M2 to M4. Clusters of 12 within 25 um on BUFx8 estimated 53 ps of
+# clock-pin slew at SS and gave 127 ps once routed and extracted.
+set cluster_size    10
+set cluster_reach   15
 
 # Hold margin covers the difference between these estimates and the
 # extracted layout, and the few picoseconds that a top level adds

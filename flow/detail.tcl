@@ -10,13 +10,18 @@ source flow/settings.tcl
 # ----------------------------------------------------------------------------
 
 set sdc_file        [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/sav_func.sdc"}]
-set slvt_cells      *_ASAP7_75t_SL
 set slvt_share_max  0.25
 set setup_margin    0.0
 set worst_paths     10
 
+# Ports that the constraints hold by case analysis in every mode. Port
+# buffering and electrical repair leave such nets alone, so both run with the
+# case lifted, and the functional value is set again after them.
+set held_ports      {scan_en test_mode}
+set held_value      0
+
 # Endpoint groups reported apart: the policer's S4 refill and S5 bucket
-# registers, which the plan review asks to see at the slow corner
+# registers of design-review item DR-11
 set path_groups {
   policer_s4  *u_policer.refill_s4_q*
   policer_s5  *u_policer.*_s5_q*
@@ -37,6 +42,7 @@ estimate_parasitics -placement
 # Electrical repair
 # ----------------------------------------------------------------------------
 
+unset_case_analysis [get_ports $held_ports]
 buffer_ports -inputs -outputs
 
 # The pass-through bus's port buffers join their stage's fence, so that the
@@ -56,13 +62,16 @@ foreach {fence pattern} [list pass_west $pass_in_pattern pass_east $pass_out_pat
 }
 
 repair_design
+set_case_analysis $held_value [get_ports $held_ports]
 
 # ----------------------------------------------------------------------------
 # Setup repair at the slow corner
 # ----------------------------------------------------------------------------
 
-# SLVT is allowed here only, and its share is checked below
+# SLVT is allowed here only, and its share is checked below. Lifting it
+# lifts the narrow SLVT cells too, so the other limits are set again.
 unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
@@ -106,6 +115,8 @@ puts $report [format "cells            %d without taps and macros" $cells]
 puts $report [format "slvt cells       %d, %.1f %% of cells" $slvt [expr {100.0 * $slvt_share}]]
 puts $report [format "setup wns        %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts $report [format "setup tns        %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts $report [format "slew, cap, fanout violations  %d, %d, %d" [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 puts $report ""
 puts $report [format "%-9s %-7s %-60s %s" slack stages startpoint endpoint]
 foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $worst_paths -sort_by_slack] {

@@ -19,6 +19,7 @@ set output_db      $build_dir/eco.odb
 # the finish stage leaves as they are
 set spef_dir       [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "build/signoff/sav/parasitics"}]
 set route_spef     $build_dir/7_route.spef
+set signoff_corners {slow SS fast FF}
 
 set hold_margin    10
 set slvt_ceiling   0.25
@@ -41,7 +42,7 @@ set_route_layers
 # ECO route keeps, so the parasitics come from files
 set spef_files {}
 foreach name [sta::scenes] {
-  lappend spef_files $name $spef_dir/$name.spef
+  lappend spef_files $name $spef_dir/[dict get $signoff_corners $name].spef
 }
 set from_signoff 1
 foreach {corner path} $spef_files {
@@ -89,7 +90,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   close $report
   puts [exec cat $build_dir/reports/eco.rpt]
   write_db $output_db
-  return
+  exit
 }
 
 # ----------------------------------------------------------------------------
@@ -105,6 +106,11 @@ foreach inst [$block getInsts] {
 set start_pins [net_pins $block]
 
 remove_fillers
+
+# The router must hold a global route before the repair: with none, the
+# first pin swap or buffer stopped the tool (a crash in the router's
+# dirty-net callback). The routed wires stay as they are.
+global_route -congestion_report_file $build_dir/reports/eco_congestion_before.rpt
 global_route -start_incremental
 
 set_slvt_allowed 1
@@ -162,6 +168,9 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
+
+# Guides for the changed nets; nets that keep their wires are left as they
+# are by the detailed router
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 
 # The router can stop on a pin of an untouched net that has lost its access

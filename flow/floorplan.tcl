@@ -3,8 +3,8 @@
 # Outline, macro band, pins, taps and scan flops
 # ============================================================================
 
-source flow/platform.tcl
 source flow/settings.tcl
+source flow/platform.tcl
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -55,22 +55,23 @@ foreach inst [$block getInsts] {
 }
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
-# Die of the given aspect ratio whose core, inside the margin, has the target area
-set a      $aspect_ratio
-set m      $core_margin
-set linear [expr {2.0 * $m * ($a + 1.0)}]
-set die_h  [expr {($linear + sqrt($linear * $linear - 4.0 * $a * (4.0 * $m * $m - $core_target))) / (2.0 * $a)}]
-set rows   [expr {int(round(($die_h - 2.0 * $m) / $row_height))}]
-set sites  [expr {int(round(($a * $die_h - 2.0 * $m) / $site_width))}]
+# Die of the given aspect ratio whose core, inside the margin, has the
+# target area: (aspect h - 2 margin) (h - 2 margin) = target, solved for h
+set margin $core_margin
+set aspect $aspect_ratio
+set linear [expr {2.0 * $margin * ($aspect + 1.0)}]
+set die_h  [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect * (4.0 * $margin * $margin - $core_target))) / (2.0 * $aspect)}]
+set rows   [expr {int(round(($die_h - 2.0 * $margin) / $row_height))}]
+set sites  [expr {int(round(($aspect * $die_h - 2.0 * $margin) / $site_width))}]
 set core_w [expr {$sites * $site_width}]
 set core_h [expr {$rows * $row_height}]
-set die_w  [expr {$core_w + 2.0 * $m}]
-set die_h  [expr {$core_h + 2.0 * $m}]
+set die_w  [expr {$core_w + 2.0 * $margin}]
+set die_h  [expr {$core_h + 2.0 * $margin}]
 
 initialize_floorplan \
   -site      $site \
   -die_area  [list 0 0 $die_w $die_h] \
-  -core_area [list $m $m [expr {$m + $core_w}] [expr {$m + $core_h}]]
+  -core_area [list $margin $margin [expr {$margin + $core_w}] [expr {$margin + $core_h}]]
 
 set core_box [$block getCoreArea]
 
@@ -130,8 +131,8 @@ if {$pass_w < $pass_column_min} {
 
 # Macros sit on the core's south edge, so that no short row lies below them.
 # The core's edge is on the M4 track grid, and so are the macros' pins.
-set x      [expr {round(($m + $pass_w) / $macro_grid) * $macro_grid}]
-set y      $m
+set x      [expr {round(($margin + $pass_w) / $macro_grid) * $macro_grid}]
+set y      $margin
 set band_h 0.0
 foreach {pair channel} $pairs {
   foreach name $pair orient {MY R0} {
@@ -143,20 +144,20 @@ foreach {pair channel} $pairs {
   }
   set x [expr {$x + $pair_gap}]
 }
-set band_top [expr {$m + $band_h + $macro_halo}]
+set band_top [expr {$margin + $band_h + $macro_halo}]
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
-set x_high [expr {$die_w - $m}]
-set y_high [expr {$die_h - $m}]
+set x_high [expr {$die_w - $margin}]
+set y_high [expr {$die_h - $margin}]
 set region [dict create \
   {west logic}     [format "left:%.3f-%.3f"   $band_top $y_high] \
-  {west band}      [format "left:%.3f-%.3f"   $m $band_top] \
+  {west band}      [format "left:%.3f-%.3f"   $margin $band_top] \
   {east logic}     [format "right:%.3f-%.3f"  $band_top $y_high] \
-  {east band}      [format "right:%.3f-%.3f"  $m $band_top] \
-  {north all}      [format "top:%.3f-%.3f"    $m $x_high] \
+  {east band}      [format "right:%.3f-%.3f"  $margin $band_top] \
+  {north all}      [format "top:%.3f-%.3f"    $margin $x_high] \
   {south east_end} [format "bottom:%.3f-%.3f" [expr {$x_high - $south_pin_span}] $x_high]]
 
 foreach {pattern edge part} $pin_plan {

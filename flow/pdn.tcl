@@ -19,16 +19,16 @@ set m5_spacing     0.072
 set m5_pitch       5.4
 set m5_offset      0.300
 
-# M6 straps: full pitch over the logic band, sparser over the macro band so
-# that M6 keeps tracks for the pass-through bus
-set m6_width       0.288
-set m6_spacing     0.096
-set m6_pitch       5.4
-set m6_band_pitch  10.8
+# M6 straps, the same pitch over the logic and the macro band (mesh C of
+# the specification, section 10.3)
+set m6_width       0.544
+set m6_pitch       6.144
+set m6_band_pitch  6.144
+set m6_spacing     [expr {$m6_pitch / 2.0 - $m6_width}]
 
 # M7 straps, the same over the whole core, VDD and VSS evenly apart
 set m7_width       0.544
-set m7_pitch       3.0
+set m7_pitch       3.072
 set m7_spacing     [expr {$m7_pitch / 2.0 - $m7_width}]
 set m7_offset      0.300
 
@@ -79,13 +79,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+# Straps snap to the routing tracks, since M6 and M7 take wires in their own
+# direction on the track grid only (RIGHTWAYONGRIDONLY)
+add_pdn_stripe -grid core -layer M5 -snap_to_grid -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
   -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_band_pitch \
+add_pdn_stripe -grid core -layer M6 -snap_to_grid -width $m6_width -spacing $m6_spacing -pitch $m6_band_pitch \
   -offset [expr {$m6_band_pitch / 2.0}] -number_of_straps $band_straps
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+add_pdn_stripe -grid core -layer M6 -snap_to_grid -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
   -offset $logic_offset
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+add_pdn_stripe -grid core -layer M7 -snap_to_grid -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
   -offset $m7_offset
 
 add_pdn_connect -grid core -layers {M1 M2}

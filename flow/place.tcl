@@ -11,6 +11,11 @@ source flow/settings.tcl
 
 set sdc_file        [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/sav_func.sdc"}]
 
+# Timing-driven placement is the flow's own. A quick check of the floorplan,
+# constraints and chains can set PLACE_TIMING_DRIVEN=0: the stage then takes
+# about a minute in place of twenty, which the virtual repair takes.
+set timing_driven   [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
+
 # Target density: the cells' share of the free core area plus a margin, so
 # that the placer spreads the logic band without flooding the channels
 set density_margin  0.30
@@ -58,14 +63,20 @@ set density    [expr {min($density_ceiling, $free_share + $density_margin)}]
 puts [format "Placement density %.3f for cells on %.1f %% of the free core" $density [expr {100.0 * $free_share}]]
 
 # A first pass without the pins places the logic, and the pins then follow it
-# within their regions. The timing-driven pass weights nets from a virtual
-# repair and keeps none of its buffers: repair belongs to the next stage.
-# Routability mode is left off, since global routing of the first placement
-# found no overflow and the mode took a third of the stage's time.
+# within their regions. The timing-driven pass weights nets once, from a
+# virtual repair whose buffers it drops: repair belongs to the next stage,
+# and each virtual repair takes minutes on the reset and enable nets.
+# Routability mode is off, since global routing found no overflow without it
+# and its wire was 4% longer. A smaller step than the default keeps the
+# fenced pass-through stages from diverging.
 global_placement -skip_io -density $density
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
 
-global_placement -timing_driven -density $density -keep_resize_below_overflow 0.0
+set timing_args {}
+if {$timing_driven} {
+  set timing_args {-timing_driven -keep_resize_below_overflow 0.0 -timing_driven_net_reweight_overflow {30}}
+}
+global_placement -density $density -max_phi_coef 1.03 {*}$timing_args
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -41,16 +41,19 @@ foreach lib {fakeram7_256x256 fakeram_256x128} {
   read_liberty -corner fast $platform_dir/lib/$lib.lib
 }
 
-# Wire parasitics and cells kept out of repair, once a design is loaded
-# The narrow drive cells crowd the pins, DFFHQx4 has no scan twin and SLVT is
-# left to timing repair after placement.
+# Cells kept out of repair: the narrow drive cells crowd the pins, DFFHQx4
+# has no scan twin and SLVT is left to setup repair after placement
+set dont_use_cells {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  DFFHQx4_ASAP7*
+  DFFLQ*_ASAP7*
+}
+set slvt_cells *_ASAP7_75t_SL
+
+# Wire parasitics and the cell limits, once a design is loaded
 if {[ord::get_db_block] ne "NULL"} {
   source $platform_dir/sav_rc.tcl
-  set_dont_use {
-    *x1p*_ASAP7*
-    *xp*_ASAP7*
-    DFFHQx4_ASAP7*
-    DFFLQ*_ASAP7*
-    *_ASAP7_75t_SL
-  }
+  set_dont_use $dont_use_cells
+  set_dont_use $slvt_cells
 }

@@ -14,6 +14,7 @@ set sdc_func       [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "co
 set route_threads  [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 
 set hold_margin    10
+set slew_margin    30
 set slvt_ceiling   0.25
 
 file mkdir $build_dir/reports
@@ -83,6 +84,15 @@ repair_timing -setup -repair_tns 100 -verbose
 set_hold_cells_allowed 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
 set_hold_cells_allowed 0
+
+# The delay cells drive weakly, and one that lands at the driver of a long
+# net reached 465 ps of slew once routed (the limit is 320). The margin
+# covers the step from global-route estimates to extraction.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+
+# The slew repair speeds up some short paths again (hold -26 ps at FF once
+# routed). A last hold pass uses plain buffers, which drive their wires.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
 global_route -start_incremental
 detailed_placement
 set overflow [route_globally -end_incremental -congestion_report_file $build_dir/reports/7_congestion_timing.rpt]

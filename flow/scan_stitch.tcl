@@ -154,7 +154,7 @@ set core  [$block getCoreArea]
 # Scan flops by clock domain
 # ----------------------------------------------------------------------------
 
-set flops_of [dict create]
+set flops_of  [dict create]
 set domain_of [dict create]
 foreach inst [$block getInsts] {
   if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} {
@@ -279,6 +279,81 @@ foreach {port units} $units_of {
   lappend chains [list $port $chain]
 }
 
+# Each chain ends on a register with a synchronous reset, so that no scan
+# output is unknown once the core and ring resets have been applied. The
+# reset register nearest to the chain's end moves there. A chain that holds
+# none takes the nearest one of its domain from a chain that holds two or
+# more.
+proc reset_register {inst} {
+  global scan_reset_pattern second_of seconds
+  set name [$inst getName]
+  return [expr {[string match $scan_reset_pattern $name] && ![dict exists $second_of $name] && $name ni $seconds}]
+}
+
+proc reset_count {chain} {
+  set count 0
+  foreach inst $chain {
+    incr count [reset_register $inst]
+  }
+  return $count
+}
+
+set borrowed 0
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  lassign [lindex $chains $index] port chain
+  if {[reset_count $chain] > 0} {
+    continue
+  }
+  lassign [[lindex $chain end] getLocation] end_x end_y
+  set best      {}
+  set best_dist 0
+  for {set other 0} {$other < [llength $chains]} {incr other} {
+    lassign [lindex $chains $other] other_port other_chain
+    if {$other_port ne $port || [reset_count $other_chain] < 2} {
+      continue
+    }
+    for {set i 0} {$i < [llength $other_chain]} {incr i} {
+      set inst [lindex $other_chain $i]
+      if {![reset_register $inst]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set dist [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {$best eq {} || $dist < $best_dist} {
+        set best      [list $other $i]
+        set best_dist $dist
+      }
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 24 "Scan chain $index of $port holds no register with a synchronous reset, and no chain of its domain can give one."
+  }
+  lassign $best other i
+  lassign [lindex $chains $other] other_port other_chain
+  set inst [lindex $other_chain $i]
+  lset chains $other [list $other_port [lreplace $other_chain $i $i]]
+  lset chains $index [list $port [concat $chain [list $inst]]]
+  incr borrowed
+}
+
+set reset_ends {}
+set ordered    {}
+foreach entry $chains {
+  lassign $entry port chain
+  set last -1
+  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+    if {[reset_register [lindex $chain $i]]} {
+      set last $i
+      break
+    }
+  }
+  set end   [lindex $chain $last]
+  set chain [concat [lreplace $chain $last $last] [list $end]]
+  lappend reset_ends [list [llength $ordered] [expr {[llength $chain] - 1 - $last}] [$end getName]]
+  lappend ordered [list $port $chain]
+}
+set chains $ordered
+
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
@@ -359,6 +434,13 @@ foreach entry $chains {
 }
 puts $report ""
 puts $report "synchronizer pairs kept adjacent  [dict size $second_of]"
+puts $report "reset registers taken from another chain  $borrowed"
+puts $report ""
+puts $report [format "%-6s %-10s  %s" chain moved "last flop, a register with a synchronous reset"]
+foreach entry $reset_ends {
+  lassign $entry index moved name
+  puts $report [format "%-6d %-10d  %s" $index $moved $name]
+}
 close $report
 
 set order [open $build_dir/reports/4_scan_order.txt w]

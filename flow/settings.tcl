@@ -9,9 +9,11 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 # Outline
 # ----------------------------------------------------------------------------
 
-# Starting utilization counts synthesized cells and macros. The ceiling
-# covers taps, scan flops and repair on a placed database.
+# Starting utilization counts synthesized cells, without their buffers, and
+# macros. A placed database also counts taps, scan flops and repair, which
+# the ceiling allows for.
 set utilization          0.48
+set utilization_floor    0.47
 set utilization_ceiling  0.62
 set aspect_ratio         1.6
 set aspect_tolerance     0.01
@@ -73,6 +75,8 @@ set scan_enable_port     scan_en
 set scan_in_port         scan_in
 set scan_out_port        scan_out
 set scan_clock_ports     {clk ring_clk}
+# Registers with a synchronous reset, by the names that synthesis gives
+set scan_reset_pattern   {*$_SDFF*}
 
 # ----------------------------------------------------------------------------
 # Routing

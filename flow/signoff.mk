@@ -17,7 +17,9 @@ FINAL_ODB        = $(SAV_DIR)/final.odb
 FINAL_NETLIST    = $(SAV_DIR)/final.v
 FINAL_GDS        = $(SAV_DIR)/final.gds
 ABSTRACT         = $(VIEWS_DIR)/sav.lef
-XCHECK_NETLISTS  = $(SAV_DIR)/synth.v
+POWER_SOURCES    = $(VIEWS_DIR)/sav_power.toml
+SIGNOFF_SOURCES  = signoff/sav_power.toml
+XCHECK_NETLISTS  = $(SAV_DIR)/synth.v $(FINAL_NETLIST)
 
 # Mode name and constraints; the views hold the parasitics of each corner
 TIMING_MODES     = func:$(SDC_FUNC) shift:$(SDC_SHIFT)
@@ -27,7 +29,7 @@ TIMING_CORNERS   = slow fast
 SLEW_LIMIT_MODES = $(strip $(foreach entry,$(TIMING_MODES),$(if $(shell grep -l -E '^[^#]*set_max_transition.*-clock_path' $(lastword $(subst :, ,$(entry))) 2>/dev/null),$(entry))))
 
 OWN_CHECKS       = scan_shift_sim reset_xcheck slvt_share check_top_layer core_utilization \
-                   port_clock_skew clock_slew bench_latency
+                   port_clock_skew clock_slew bench_latency power_sources
 
 .PHONY: signoff signoff-command check-scripts $(addprefix signoff-,$(OWN_CHECKS))
 
@@ -49,7 +51,7 @@ signoff: $(SIGNOFF_BUILD)
 	exit $$status
 
 signoff-command:
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG) > $(SIGNOFF_LOGS)/signoff.log 2>&1; status=$$?; \
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(SAV_DIR) > $(SIGNOFF_LOGS)/signoff.log 2>&1; status=$$?; \
 	verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log); \
 	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG): $$verdict"; \
 	printf "%-18s %s\n" signoff "$$verdict" > $(SIGNOFF_LOGS)/signoff.result; \
@@ -116,6 +118,25 @@ signoff-clock_slew:
 signoff-bench_latency:
 	$(call own_check,bench_latency,$(PYTHON) scripts/bench_latency.py --work build/own_checks/bench_latency)
 
+# The committed feed points must be those of the final database
+signoff-power_sources:
+	$(call own_check,power_sources,$(call bump_sources,$(FINAL_ODB),$(POWER_SOURCES)) && \
+	  if diff -u $(SIGNOFF_SOURCES) $(POWER_SOURCES); then echo "power_sources: PASS"; \
+	  else echo "power_sources: FAIL: $(SIGNOFF_SOURCES) is not the file generated from $(FINAL_ODB)"; exit 1; fi)
+
+# ----------------------------------------------------------------------------
+# IR analysis feed points
+# ----------------------------------------------------------------------------
+
+# bump_sources DATABASE OUTPUT
+bump_sources = $(call openroad_check,scripts/bump_sources.tcl,CHECK_DESIGN=$(1) CHECK_OUTPUT=$(2))
+
+.PHONY: power-sources
+
+# Copy the output to $(SIGNOFF_SOURCES) after each run that changes the grid or the outline
+power-sources: | $(FINAL_ODB)
+	$(call bump_sources,$(FINAL_ODB),$(POWER_SOURCES))
+
 # ----------------------------------------------------------------------------
 # Own checks on bad inputs
 # ----------------------------------------------------------------------------
@@ -123,7 +144,7 @@ signoff-bench_latency:
 # Each case passes only when its check fails on it, with the words given
 SCRIPT_CASES = scan_broken_chain scan_mixed_clocks scan_gate_enable xcheck_unreset_output \
                slvt_heavy top_layer_lef top_layer_gds core_utilization_unreadable \
-               port_skew_missing_net clock_slew_over bench_latency_over
+               port_skew_missing_net clock_slew_over bench_latency_over power_sources_no_m7
 
 .PHONY: $(addprefix case-,$(SCRIPT_CASES))
 
@@ -193,3 +214,7 @@ case-bench_latency_over:
 	$(call expect_failure,$(@:case-%=%),verdict latency 13 cycles,\
 	  $(PYTHON) scripts/bench_latency.py --log tests/cases/bench_latency_over.log \
 	    --work $(CASE_LOGS)/bench_latency_over)
+
+case-power_sources_no_m7:
+	$(call expect_failure,$(@:case-%=%),VSS gets no source point,\
+	  $(call bump_sources,tests/cases/bump_sources_no_m7.def,$(CASE_LOGS)/power_sources_no_m7.toml))

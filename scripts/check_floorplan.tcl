@@ -134,9 +134,9 @@ foreach inst [$block getInsts] {
   set used   [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization_now [expr {$used / ([$core dx] * double([$core dy]))}]
-if {$utilization_now < $utilization - 0.02 || $utilization_now > $utilization_ceiling} {
+if {$utilization_now < $utilization_floor || $utilization_now > $utilization_ceiling} {
   fail [format "utilization %.1f %% lies outside %.1f to %.1f %%" [expr {100.0 * $utilization_now}] \
-    [expr {100.0 * ($utilization - 0.02)}] [expr {100.0 * $utilization_ceiling}]]
+    [expr {100.0 * $utilization_floor}] [expr {100.0 * $utilization_ceiling}]]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,12 +1,16 @@
 # sav.toml  --  Benitoite-SAV sign-off configuration
 
-include = "signoff/sav.limits.toml"
+include = ["signoff/sav.limits.toml", "signoff/sav_power.toml"]
 design  = "design.json"
 
+# The flow's build folder; make signoff passes its own with -D build=DIR
+[vars]
+build = "build/sav"
+
 [files]
-synth = "build/sav/synth.v"
-odb   = "build/sav/final.odb"
-gds   = "build/sav/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ---------------------------------------------------------------- macros
 
