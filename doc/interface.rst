@@ -73,9 +73,9 @@ named clock.
 | ``scan_out``       | out | 32    | shift      | south |         |
 +--------------------+-----+-------+------------+-------+---------+
 
-``scan_en`` and ``test_mode`` are 0 in functional operation. The top-level
-parameter ``WINDOW_DEPTH`` (default 8, accepted range 6 to 12) changes no
-behaviour at the ports.
+``scan_en`` and ``test_mode`` are 0 in functional operation, and every
+``scan_out`` bit is then 0. The top-level parameter ``WINDOW_DEPTH``
+(default 7, accepted range 6 to 12) changes no behaviour at the ports.
 
 3. Time references
 ==================

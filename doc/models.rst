@@ -15,7 +15,8 @@ ring node, the four-phase handshake and both reset domains, with the two
 clocks interleaved.
 
 Both models are written from the interface and register map and the block
-specification, not from the RTL. They are checked with rumur, which turns a
+specification, not from the RTL. Sections 2.5 and 3.5 give where the RTL
+differs from them. They are checked with rumur, which turns a
 model into a C program that explores every reachable state. ``make model``
 runs them (section 8). A rule is modelled as the documents state it. Where a
 model has shown that a rule fails, the failing form is kept behind a
@@ -34,8 +35,9 @@ stage register holds an operation, so three registers stand for the five
 stages: one holds S2 after a slot edge and S3 after the next edge, one holds
 S4 and then S5, and one holds S6.
 
-The model contains the following parts, each as the block specification
-states it.
+The model contains the following parts. Each is as the block specification
+states it, except the profile lookup, which the model makes at S4 and the
+RTL in the S3 cycle (section 2.5).
 
 - Operations issue at slot edges. The window and in-flight lookup is
   registered at the slot edge, against the S3 and S5 registers, the window
@@ -45,10 +47,11 @@ states it.
   eviction buffer and the macro, newest first, and the policer row from the
   same sources without the S4 register. An update merges its session and
   prefix entries at S3.
-- S4 compares the ways and forms the refill products of the ways that the
-  operation refills, saturated at the largest burst. It takes the profile
-  number of each way from the S5 register of the operation issued at r - 2
-  when the sets match, and from its own S3 row otherwise.
+- S4 compares the ways, looks up the profile of each way that the
+  operation refills, forms the elapsed time and forms the refill products,
+  saturated at the largest burst. It takes the profile number of each way
+  from the S5 register of the operation issued at r - 2 when the sets match,
+  and from its own S3 row otherwise.
 - S5 makes the way-by-way bypass from the S6 register, with one tick of
   refill when the stamps differ. It then refills, caps and colours, and an
   update merges its policer entry after the bypass.
@@ -212,6 +215,25 @@ The pipeline model checks the properties in the following table.
 |             | owed credit can drain.                                      |
 +-------------+-------------------------------------------------------------+
 
+2.5 Differences from the RTL
+----------------------------
+
+The RTL looks up the profiles one stage earlier than the model. In the S3
+cycle (r to r + 1) ``sav_policer`` forms the profile number of each way, the
+rates and bursts of that profile and the elapsed time from the time after
+edge r + 1. It registers them at r + 1 in ``rates_s3_q`` and
+``elapsed_s3_q``, and S4 forms only the refill products. When the set
+matches that of the operation issued at r - 2, the RTL takes the profile
+number from that operation's S5 row as it is formed in the same cycle. This
+is the value that the model reads from the S5 register at r + 2. Both use
+the same forwarded stamp and the same time for the elapsed time.
+
+The model's profiles are constant, so the two lookups give the same rates
+and the model's results hold for the RTL's profile numbers and elapsed
+times. The RTL also forwards a profile write that lands at r + 1 into the
+lookup. The model leaves out ring writes to the profiles (section 2.3), so it
+does not check that forwarding.
+
 3. Register crossing model
 ==========================
 
@@ -312,6 +334,26 @@ The crossing model checks the properties in the following table.
 | deadlock        | handshake can return to idle with every synchronizer    |
 |                 | low, and no state is without a successor.               |
 +-----------------+---------------------------------------------------------+
+
+3.5 Differences from the RTL
+----------------------------
+
+The core side of the RTL takes one more ``clk`` edge than the model. At the
+edge after the synchronized request is seen, ``sav_reg_xfer`` copies the
+held access frame (write flag, address and data) into core registers. It
+performs the access from those registers at the next edge, which also loads
+the response, and raises the acknowledge one edge after that. The model
+performs the access directly from the ring side's frame at the edge at which
+the RTL makes its copy. Both sample the frame at the same edge, so the
+model's check that the frame does not change in the ``clk`` cycle before
+that edge also covers the copy.
+
+The model has no state in which the frame has been copied and the access
+not yet performed, and its acknowledge rises one ``clk`` edge earlier than
+the RTL's. A core reset that falls between the copy and the access is
+therefore not checked by the model, and the margins of the reset lengths in
+section 4 were found with the model's timing. The testbench cases of section
+7 apply core resets in every cycle of a ring write on the RTL.
 
 4. Results
 ==========
@@ -523,11 +565,11 @@ state.
    dirty bits. The eviction buffer is empty after its write unless a new
    eviction loads it at the same edge. A teardown writes profile 0, zero
    tokens and stamp 0.
-4. The first paragraph of section 2.4 of the block specification still says
-   that X takes A's entry with the rates and bursts that A used. The third
-   paragraph and section 8.6 of the interface and register map have X look
-   the rates up itself one cycle after its slot edge. The model follows the
-   third paragraph, and the phrase in the first should go.
+4. X looks up the rates and bursts itself, with the values present one
+   cycle after its slot edge (section 8.6 of the interface and register
+   map), and not those that A used. Section 2.4 of the block specification
+   now says so. The model makes this lookup at S4 with constant profiles
+   (section 2.5).
 5. The one-tick rule of the bypass needs ticks at least two cycles apart,
    which the shortest tick of 32 cycles gives.
 6. A held update issues within 4N + 1 edges of its acceptance, 65 edges at

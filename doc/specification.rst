@@ -133,7 +133,7 @@ is that of the hit way after the bypass.
 2.5 Window and eviction
 -----------------------
 
-The window holds ``WINDOW_DEPTH`` row sets (8 by default). Each entry holds a
+The window holds ``WINDOW_DEPTH`` row sets (7 by default). Each entry holds a
 valid bit, the set index, the session, prefix and policer rows and one dirty
 bit for each table. At r + 5 the row set completed by X enters the window. If
 its set is present, that entry is rewritten and its dirty bits are ORed with
@@ -786,7 +786,13 @@ bump's footprint is taken as a 16 um square, an assumption until the package's
 figure is known. The IR analysis feeds each net at every crossing of its M7
 and M6 straps under the footprint of each of its bumps that overlaps the core.
 The lattice's offset against the core is set at chip level, so the grid is
-sized at the worst offset.
+sized at the worst offset. Until the package fixes it, the IR analysis of the
+routed block places a VSS bump 9 um east and 9 um south of the core's
+south-east corner. A row and a column of footprints then lie just off the
+south and east edges, and the nearest VDD bumps are 77.5 um from that corner,
+which is the offset at which the hand model of section 10.3 finds the largest
+drop. The script scripts/bump_sources.tcl lays this lattice over the final
+database and writes the feed points of the analysis.
 
 10.2 Block power
 ----------------
@@ -977,6 +983,12 @@ A synchronizer's first stage is followed in its chain by its own second stage.
 No chain then ends on a first stage, and a first stage feeds nothing but its
 second stage, as the crossing check requires.
 
+Each chain's last register reaches its ``scan_out`` bit through an AND gate
+whose other input is ``test_mode``. In functional operation every scan
+output is therefore 0 and never unknown, and no register drives it, so the
+chain ends do not count as port registers of the functional mode. In shift
+mode ``test_mode`` is 1 and the gate passes the chain.
+
 The planned size has about 13,000 flops (section 12). About 140 are on
 ``ring_clk`` (the ring node's 99 and the ring side of the crossing), which
 take one chain. The other 12,860 take the remaining 31 chains at 415 flops
@@ -1018,3 +1030,19 @@ after trial synthesis, to come nearest 50,000 cells.
 
 The synthesized figures are in the run records, and they replace this
 estimate.
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit 778e917, the commit of its last change. The
+whole sign-off run of the first routed database of this RTL (run B1 of the
+back-end run record) found nothing in the testbench, gate-level simulation,
+equivalence, the comparison with the RTL, the crossings or the structure of
+the netlist that calls for an RTL change. Its structure items were bits that
+the data formats leave unused or fix at 0, which the sign-off configuration
+now lists with their reasons. The remaining misses of that run lie in the
+clock tree, the repair and the constraints of the layout.
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message. From the freeze on, continuous
+integration runs the coverage check with the testbench and the mutants.

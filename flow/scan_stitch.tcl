@@ -279,80 +279,6 @@ foreach {port units} $units_of {
   lappend chains [list $port $chain]
 }
 
-# Each chain ends on a register with a synchronous reset, so that no scan
-# output is unknown once the core and ring resets have been applied. The
-# reset register nearest to the chain's end moves there. A chain that holds
-# none takes the nearest one of its domain from a chain that holds two or
-# more.
-proc reset_register {inst} {
-  global scan_reset_pattern second_of seconds
-  set name [$inst getName]
-  return [expr {[string match $scan_reset_pattern $name] && ![dict exists $second_of $name] && $name ni $seconds}]
-}
-
-proc reset_count {chain} {
-  set count 0
-  foreach inst $chain {
-    incr count [reset_register $inst]
-  }
-  return $count
-}
-
-set borrowed 0
-for {set index 0} {$index < [llength $chains]} {incr index} {
-  lassign [lindex $chains $index] port chain
-  if {[reset_count $chain] > 0} {
-    continue
-  }
-  lassign [[lindex $chain end] getLocation] end_x end_y
-  set best      {}
-  set best_dist 0
-  for {set other 0} {$other < [llength $chains]} {incr other} {
-    lassign [lindex $chains $other] other_port other_chain
-    if {$other_port ne $port || [reset_count $other_chain] < 2} {
-      continue
-    }
-    for {set i 0} {$i < [llength $other_chain]} {incr i} {
-      set inst [lindex $other_chain $i]
-      if {![reset_register $inst]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set dist [expr {abs($x - $end_x) + abs($y - $end_y)}]
-      if {$best eq {} || $dist < $best_dist} {
-        set best      [list $other $i]
-        set best_dist $dist
-      }
-    }
-  }
-  if {$best eq {}} {
-    utl::error FLW 24 "Scan chain $index of $port holds no register with a synchronous reset, and no chain of its domain can give one."
-  }
-  lassign $best other i
-  lassign [lindex $chains $other] other_port other_chain
-  set inst [lindex $other_chain $i]
-  lset chains $other [list $other_port [lreplace $other_chain $i $i]]
-  lset chains $index [list $port [concat $chain [list $inst]]]
-  incr borrowed
-}
-
-set reset_ends {}
-set ordered    {}
-foreach entry $chains {
-  lassign $entry port chain
-  set last -1
-  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
-    if {[reset_register [lindex $chain $i]]} {
-      set last $i
-      break
-    }
-  }
-  set end   [lindex $chain $last]
-  set chain [concat [lreplace $chain $last $last] [list $end]]
-  lappend reset_ends [list [llength $ordered] [expr {[llength $chain] - 1 - $last}] [$end getName]]
-  lappend ordered [list $port $chain]
-}
-set chains $ordered
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -362,6 +288,12 @@ set chains $ordered
 set port_of [dict create]
 foreach bterm [$block getBTerms] {
   dict set port_of [string map {\\ {}} [$bterm getName]] $bterm
+}
+
+set scan_gate_master [[ord::get_db] findMaster $scan_out_gate_cell]
+set test_mode_net    [[$block findBTerm $test_mode_port] getNet]
+if {$scan_gate_master eq "NULL" || $test_mode_net eq "NULL"} {
+  utl::error FLW 24 "No $scan_out_gate_cell master or no net on port $test_mode_port for the scan output gates."
 }
 
 set tie_nets {}
@@ -391,11 +323,21 @@ foreach entry $chains {
     }
   }
 
-  # The RTL ties the scan outputs low until this point
+  # The chain's end reaches its scan output through a gate that test_mode
+  # opens, so that the output is 0, never unknown, in functional operation.
+  # The RTL ties the scan outputs low until this point.
   set scan_out [dict get $port_of "$scan_out_port\[$index\]"]
   set old_net  [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
+  set gate     [odb::dbInst_create $block $scan_gate_master scan_out_gate_$index]
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm $scan_gate_data] connect $net
+  [$gate findITerm $scan_gate_enable] connect $test_mode_net
+  [$gate findITerm $scan_gate_output] connect $gate_net
+  $scan_out connect $gate_net
+  lassign [[lindex $chain end] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   if {$old_net ne "NULL"} {
     remove_dangling $old_net
   }
@@ -434,13 +376,6 @@ foreach entry $chains {
 }
 puts $report ""
 puts $report "synchronizer pairs kept adjacent  [dict size $second_of]"
-puts $report "reset registers taken from another chain  $borrowed"
-puts $report ""
-puts $report [format "%-6s %-10s  %s" chain moved "last flop, a register with a synchronous reset"]
-foreach entry $reset_ends {
-  lassign $entry index moved name
-  puts $report [format "%-6d %-10d  %s" $index $moved $name]
-}
 close $report
 
 set order [open $build_dir/reports/4_scan_order.txt w]

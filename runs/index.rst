@@ -58,7 +58,7 @@ tool's lines, the diagnosis and the fix.
      - -
      - -
      - -
-     - 7,146 cells
+     - 7,146
      - placement.rst, section 3
    * - P3
      - 778e917
@@ -69,8 +69,19 @@ tool's lines, the diagnosis and the fix.
      - -
      - -
      - -
-     - 6,881 cells
+     - 6,881
      - placement.rst, section 4
+   * - P4
+     - 778e917
+     - detailed placement
+     - 7
+     - -13.3
+     - -41.8
+     - -
+     - -
+     - -
+     - 6,881
+     - placement.rst, section 5
 
 Area is the macro and cell area reported by synthesis for S1 and the
 standard-cell area at global placement, before scan stitching, for the P

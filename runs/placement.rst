@@ -110,13 +110,90 @@ The following table compares the two runs.
 +------------------------------+-------------+-------------+
 
 The worst slack is 7.9% of the period, short of the 5% (about -55 ps) that
-the trial netlist aims at. Only the 16 x 12 products of S4 still miss, from
+the trial netlist aims at. Only the 16 x 12 products of S4 still missed, from
 the registered elapsed time through the multiplier to the low product bits.
-The next step is in the RTL: the elapsed time is only 12 bits wide, so the
-product can be formed as two 16 x 6 halves registered in S3 and S4, or the
-rate can be pre-scaled in S3. Neither was tried in this run.
 
-5. Congestion over the macro band
+5. Run P4: placement stage fixes, mesh C and reset-ended chains
+===============================================================
+
+Run P4 took the same RTL (commit 778e917, depth 7) through the placement
+stages of commit a13c0b6. Against P3 the stages changed as follows.
+
+- The pass-through stages are fenced in 10 um strips at both ends of the
+  macro band, and their port buffers join the fences before legalization.
+- Global placement uses a smaller step (``-max_phi_coef 1.03``) and weights
+  nets once by timing, keeping none of the virtual repair's buffers.
+- ``buffer_ports`` and ``repair_design`` run with the case analysis on
+  ``scan_en`` and ``test_mode`` lifted, so those nets get a buffer tree; the
+  functional value is set again for setup repair.
+- SLVT is allowed in setup repair without lifting the bar on the narrow
+  cells, which gate cloning had used on nets of many loads.
+- The power grid is mesh C of the specification, section 10.3 (M6 and M7
+  straps of 0.544 um at 6.144 um and 3.072 um for each net).
+- Each scan chain ends on a register with a synchronous reset.
+
+The stages took 16 s (floorplan), 40 s (power grid), 1,039 s (placement)
+and 734 s (detailed placement) on four threads.
+
+::
+
+    make detail SAV_DIR=build/r1          # report in build/r1/reports/5_detail.rpt
+
+The report after detailed placement:
+
+::
+
+    utilization      53.3 %
+    cells            44953 without taps and macros
+    slvt cells       502, 1.1 % of cells
+    setup wns        -13.3 ps
+    setup tns        -41.8 ps
+    slew, cap, fanout violations  5, 0, 0
+    -13.3   23  u_issue.session_s2_q[114]/QN        u_compare.reason_q[2]/D
+    -5.8    22  u_policer.rates_s3_q[89]/QN         u_policer.refill_s4_q[51]/D
+    -5.2    21  u_policer.elapsed_s3_q[6]/QN        u_policer.refill_s4_q[0]/D
+    -4.1    22  u_policer.elapsed_s3_q[6]/QN        u_policer.refill_s4_q[1]/D
+    -3.7    27  u_issue.op_s4_q[0]/QN               u_policer.rates_s3_q[88]/D
+    -2.8    21  u_forward.policer_window_q[3]/QN    u_policer.elapsed_s3_q[11]/D
+    -1.9    28  u_forward.same_s3_q/QN              u_policer.row_s5_q[12]/D
+    688.3   5   u_core_reset.hold_q[1]/QN           u_reg_xfer.u_core_running_sync.first_q/D
+
+The worst slack is 1.2% of the period, within the trial netlist's 5%. Ten
+endpoints miss, by 41.8 ps in all. The policer's S4 refill (-5.8 ps) and S5
+bucket (-1.9 ps) groups of design-review item DR-11 are both within 6 ps of
+zero. The worst path is now the compare stage's reason code, 23 stages from
+the session row in S2. The five slew violations are scan inputs (SI) after
+hold-free scan nets, up to 22 ps over 320 ps; repair after the clock tree
+takes them. Of the 32 chains, 11 held no register with a synchronous reset
+and took the nearest one of their domain from a neighbouring chain.
+
+The following table compares P3 and P4.
+
++------------------------------+-------------+-------------+
+| Figure                       | P3          | P4          |
++==============================+=============+=============+
+| Worst setup slack            | -88.1 ps    | -13.3 ps    |
++------------------------------+-------------+-------------+
+| Total negative slack         | -667 ps     | -41.8 ps    |
++------------------------------+-------------+-------------+
+| Stages on the worst path     | 23          | 23          |
++------------------------------+-------------+-------------+
+| S4 refill, worst             | -88.1 ps    | -5.8 ps     |
++------------------------------+-------------+-------------+
+| Register crossing, worst     | +541 ps     | +688 ps     |
++------------------------------+-------------+-------------+
+| Cells (no taps or macros)    | 44,991      | 44,953      |
++------------------------------+-------------+-------------+
+| SLVT share                   | 2.0%        | 1.1%        |
++------------------------------+-------------+-------------+
+| Utilization                  | 53.1%       | 53.3%       |
++------------------------------+-------------+-------------+
+
+No RTL change came between P3 and P4, so the 75 ps gained on the worst
+path came from the placement stages alone. The share of each change listed
+above was not measured: no run took them one at a time.
+
+6. Congestion over the macro band
 =================================
 
 The pictures ``first_placement_congestion.png`` (all layers) and

@@ -23,6 +23,9 @@ KIT_MACROS = ["fakeram7_256x256", "fakeram_256x128"]
 KIT_CELLS  = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 FLAVOURS   = ["R", "L", "SL"]
 
+# Flop output delay in ns, well under the 1.111 ns clock period
+FLOP_DELAY = 0.010
+
 
 def fail(message):
     print(f"reset_xcheck: FAIL: {message}")
@@ -68,6 +71,17 @@ def cell_models(work):
         if len(found) != 1:
             fail(f"no single kit cell model for {group} in {kit_dir() / 'stdcell'}")
         text = found[0].read_text()
+
+        # The models have no delays, so a flop on a deep clock-tree leaf
+        # could take the new value of a flop on a shallow one. A small
+        # delay on every flop and latch output keeps the routed clock tree
+        # free of such races.
+        if group == "SEQ":
+            text, outputs = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);",
+                                    rf"\1buf #({FLOP_DELAY}) (\2, \3);", text, flags=re.MULTILINE)
+            if outputs == 0:
+                fail(f"the kit's sequential model {found[0].name} has changed: no flop outputs found")
+        text = "`timescale 1ns/1ps\n" + text
         for flavour in FLAVOURS:
             path = work / f"cells_{group}_{flavour}.v"
             path.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
@@ -83,13 +97,13 @@ def clock_gate_model():
 
 
 # Taps, fill and decap have no function and no pins
-def physical_stubs(netlist, models, work):
+def physical_stubs(name, netlist, models, work):
     defined = set()
     for model in models:
         defined |= set(re.findall(r"^\s*module\s+(\w+)", model.read_text(), re.MULTILINE))
     used = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(\s*\)\s*;", netlist.read_text(), re.MULTILINE))
-    path = work / "physical_stubs.v"
-    path.write_text("".join(f"module {name} ();\nendmodule\n" for name in sorted(used - defined)))
+    path = work / f"{name}_physical_stubs.v"
+    path.write_text("".join(f"module {cell} ();\nendmodule\n" for cell in sorted(used - defined)))
     return path
 
 
@@ -142,7 +156,7 @@ def check_design(name, sources, sequences, work):
 def main():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after each reset.")
     parser.add_argument("--rtl", nargs="*", help="RTL files in place of design.json's")
-    parser.add_argument("--netlist", action="append", default=[], help="synthesized netlist, also checked")
+    parser.add_argument("--netlist", action="append", default=[], help="synthesized or final netlist, also checked")
     parser.add_argument("--sequences", default=",".join(SEQUENCES))
     parser.add_argument("--work", default="build/own_checks/reset_xcheck")
     args = parser.parse_args()
@@ -164,12 +178,15 @@ def main():
     # Netlists, with the kit's cell models
     if args.netlist:
         cells = cell_models(work)
+    names = set()
     for netlist in args.netlist:
         netlist = Path(netlist)
         if not netlist.is_file():
             fail(f"{netlist} does not exist")
-        stubs = physical_stubs(netlist, cells, work)
-        passed &= check_design(netlist.stem, [netlist] + macros + cells + [stubs], sequences, work)
+        name = netlist.stem if netlist.stem not in names else f"{netlist.parent.name}_{netlist.stem}"
+        names.add(name)
+        stubs = physical_stubs(name, netlist, cells, work)
+        passed &= check_design(name, [netlist] + macros + cells + [stubs], sequences, work)
 
     print("reset_xcheck: " + ("PASS" if passed else "FAIL"))
     sys.exit(0 if passed else 1)

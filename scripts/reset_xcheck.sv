@@ -96,11 +96,16 @@ module reset_xcheck;
     end
   endtask
 
+  // A chain's last flop can take data from the other clock through the
+  // register crossing, so scan_out is known only once both domains have
+  // been reset. It is checked from then on, at the edges of both clocks.
   always @(negedge clk) begin
     if (check_core) begin
       if ($isunknown(desc_credit)) report_unknown("desc_credit");
       if ($isunknown(upd_ready))   report_unknown("upd_ready");
       if ($isunknown(vrd_valid))   report_unknown("vrd_valid");
+    end
+    if (check_core && check_ring) begin
       if ($isunknown(scan_out))    report_unknown($sformatf("scan_out %b", scan_out));
     end
   end
@@ -108,6 +113,9 @@ module reset_xcheck;
   always @(negedge ring_clk) begin
     if (check_ring) begin
       if ($isunknown(ring_out_valid)) report_unknown("ring_out_valid");
+    end
+    if (check_core && check_ring) begin
+      if ($isunknown(scan_out))       report_unknown($sformatf("scan_out %b", scan_out));
     end
   end
 
@@ -152,8 +160,10 @@ module reset_xcheck;
     end
   end
 
-  // One setup of a random key, held until the block takes it
+  // One setup of a random key, driven between edges and held until the
+  // block takes it
   task automatic send_update();
+    @(negedge clk);
     upd_data                      = {10{$urandom}};
     upd_data[U_OP_LO +: 2]        = OP_SETUP;
     upd_data[U_PEAK_LO - 1 : 0]   = '0;
@@ -181,7 +191,17 @@ module reset_xcheck;
   // Resets
   // ==========================================================================
 
+  // A reset edge on a clock edge races the sender and the block's flops,
+  // and the order differs between RTL and netlist. Each reset therefore
+  // starts 333 ps after a clk edge. Clock edges fall on even picoseconds
+  // and every reset edge then on odd ones, so none meets a clock edge.
+  task automatic clear_of_edges();
+    @(posedge clk);
+    #(CORE_PERIOD * 0.3);
+  endtask
+
   task automatic core_reset(input bit with_ring);
+    clear_of_edges();
     sending = 1'b0;
     rst_n   = 1'b0;
     if (with_ring) ring_rst_n = 1'b0;
@@ -194,24 +214,29 @@ module reset_xcheck;
   endtask
 
   task automatic ring_reset();
+    clear_of_edges();
     ring_rst_n = 1'b0;
     #(RESET_NS);
     ring_rst_n = 1'b1;
   endtask
 
-  // Arms a domain's check at its fourth edge after now
-  task automatic arm_core();
+  // Arms a domain's check at its fourth edge after its reset falls. These
+  // tasks are static, as Icarus does not wake the forked wait for the reset
+  // edge inside an automatic task.
+  task arm_core();
     fork
       begin
+        @(negedge rst_n);
         repeat (4) @(posedge clk);
         check_core = 1'b1;
       end
     join_none
   endtask
 
-  task automatic arm_ring();
+  task arm_ring();
     fork
       begin
+        @(negedge ring_rst_n);
         repeat (4) @(posedge ring_clk);
         check_ring = 1'b1;
       end
