@@ -30,7 +30,7 @@ settings = $(foreach name,$(1),$(name)='$($(name))')
 
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan pdn place detail model ci clean trial-synth FORCE \
-        ci-steps ci-function ci-model ci-flow ci-early ci-floorplan rtl-files
+        ci-steps ci-function ci-model ci-flow ci-early ci-floorplan ci-floorplan-negative rtl-files
 
 all: detail
 
@@ -169,7 +169,7 @@ model:
 ci:
 	$(MAKE) -k -j 3 -O ci-steps
 
-ci-steps: ci-function ci-model ci-flow ci-early ci-floorplan
+ci-steps: ci-function ci-model ci-flow ci-early ci-floorplan ci-floorplan-negative
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,goals
@@ -187,6 +187,12 @@ ci-floorplan: ci-flow
 	@test -f $(CHECK_FLOORPLAN) || (echo "$(CHECK_FLOORPLAN) is missing"; exit 1)
 	$(call openroad_run,$(CHECK_FLOORPLAN),$(SAV_DIR)/4_place.odb,check_floorplan)
 	@tail -n 5 $(LOGS)/check_floorplan.log
+
+# The floorplan check on a copy of the placed database with a mirrored macro
+# and a moved pin, on which it must fail
+ci-floorplan-negative: ci-floorplan
+	$(call openroad_run,scripts/check_floorplan_negative.tcl,$(SAV_DIR)/4_place.odb,check_floorplan_negative)
+	@tail -n 1 $(LOGS)/check_floorplan_negative.log
 
 # ----------------------------------------------------------------------------
 # Clean

@@ -82,6 +82,17 @@ tool's lines, the diagnosis and the fix.
      - -
      - 6,881
      - placement.rst, section 5
+   * - P5
+     - 778e917
+     - detailed placement
+     - 7
+     - -5.8
+     - -33.4
+     - -
+     - -
+     - -
+     - 6,881
+     - placement.rst, section 6
 
 Area is the macro and cell area reported by synthesis for S1 and the
 standard-cell area at global placement, before scan stitching, for the P

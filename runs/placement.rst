@@ -193,7 +193,31 @@ No RTL change came between P3 and P4, so the 75 ps gained on the worst
 path came from the placement stages alone. The share of each change listed
 above was not measured: no run took them one at a time.
 
-6. Congestion over the macro band
+6. Run P5: scan output gates
+============================
+
+Run P5 repeated P4 with the placement stages of commit b0a1183, whose only
+change is the scan stitch: each chain keeps its order by location and its
+last register reaches ``scan_out`` through an AND gate with ``test_mode``.
+The report after detailed placement:
+
+::
+
+    make detail SAV_DIR=build/r2          # report in build/r2/reports/5_detail.rpt
+
+    utilization      53.3 %
+    cells            44969 without taps and macros
+    slvt cells       521, 1.2 % of cells
+    setup wns        -5.8 ps
+    setup tns        -33.4 ps
+    -5.8    22  u_policer.rates_s3_q[89]/QN         u_policer.refill_s4_q[51]/D
+    -5.2    24  u_issue.session_s2_q[125]/QN        u_compare.reason_q[2]/D
+    -5.2    21  u_policer.elapsed_s3_q[6]/QN        u_policer.refill_s4_q[0]/D
+
+The worst slack is 0.5% of the period. P5 is the placement of the back-end
+runs R2 and R3 (``backend.rst``).
+
+7. Congestion over the macro band
 =================================
 
 The pictures ``first_placement_congestion.png`` (all layers) and

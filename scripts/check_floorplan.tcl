@@ -90,7 +90,7 @@ proc clock_of {inst} {
 # Scan inputs and scan output ports that a net reaches through buffers, as
 # {flop INST} or {port BTERM}
 proc scan_successors {net} {
-  global scan_out_port
+  global block scan_out_port scan_out_gate_cell scan_gate_data scan_gate_enable scan_gate_output test_mode_port
   set found {}
   set nets  [list $net]
   while {[llength $nets] > 0} {
@@ -107,6 +107,14 @@ proc scan_successors {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
         lappend found [list flop $inst]
+      } elseif {[[$inst getMaster] getName] eq $scan_out_gate_cell && [[$iterm getMTerm] getName] eq $scan_gate_data} {
+        # A scan output gate passes the chain only with its enable on
+        # test_mode; a gate of the logic or one enabled otherwise ends it
+        set enable [[$inst findITerm $scan_gate_enable] getNet]
+        set output [[$inst findITerm $scan_gate_output] getNet]
+        if {$enable ne "NULL" && [[$block findBTerm $test_mode_port] getNet] eq $enable && $output ne "NULL"} {
+          lappend nets $output
+        }
       } elseif {[buffer_input $inst] ne "NULL"} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
