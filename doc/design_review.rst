@@ -12,11 +12,12 @@ own hazards. Each finding below is a case that fails under the plan as first
 written. A second review of the plan and the requirements added the cases
 numbered SR. The table gives the fix now in the specification and the test or
 run that covers it. Every testbench run and model named below passes at the
-commit of the README's figures. The items covered by layout runs (DR-7
-scan shift on the final netlist, DR-10 IR analysis, SR-4 reset timing in
-every mode and corner) wait for the routed database. DR-11 and DR-12 are
-covered by the placement record, which shows the policer path still 88 ps
-short and the M6 estimate over the macro band.
+commit of the README's figures. The layout items were judged on the routed
+database of run R3 (back-end run record): DR-7 and DR-10 pass, DR-11 is
+within 6 ps after placement and the policer's profile select is the worst
+routed path (-24.9 ps), DR-12 routed with no overflow, and SR-4's timing of
+the reset distribution passes in the functional mode, while removal at the
+reset synchronizers in shift mode misses by 14.4 ps.
 
 2. Findings
 ===========
@@ -86,7 +87,8 @@ The findings of both reviews are listed in the following table.
      - High
      - Clock gates are instantiated in the RTL through ``sav_clock_gate``
        with the test enable on ``scan_en``.
-     - Scan shift simulation through every chain on the final netlist.
+     - Scan shift simulation through every chain on the final netlist
+       (own check ``scan_shift_sim``, passes on run R3).
    * - DR-8
      - A four-word profile load in consecutive ring slots finds the crossing
        busy for frames two to four, which are lost.
@@ -107,14 +109,19 @@ The findings of both reviews are listed in the following table.
      - High
      - A full M6 and M7 mesh, M7 carrying more over the macro band, sources
        under each bump's footprint, sized at the worst lattice offset.
-     - Sign-off IR analysis with the bump sources; grid sizing run record.
+     - Sign-off IR analysis with a source at every strap crossing under
+       each bump (``signoff/sav_power.toml``): 1.41% on VDD and 1.19% on
+       VSS at 50.3 mW on run R3.
    * - DR-11
      - Elapsed subtract, multiply and token add in one cycle take about
        1,380 ps in RVT against about 1,023 ps available.
      - Medium
      - The refill product is formed in S4 from the S3 row, and S5 holds only
        selects, adds and compares.
-     - Placed timing at SS on the policer paths (placement run record).
+     - Placed timing at SS on the policer paths (placement run record):
+       -5.8 ps on the S4 refill and -1.9 ps on S5 after detailed placement
+       (run P5). Routed, the profile select into S3 misses by 24.9 ps (run
+       R3, open).
    * - DR-12
      - M5 and M7 are vertical, so the pass-through bus can cross the macro
        band only on M6, which it shares with the grid and the macro pins.
@@ -122,7 +129,8 @@ The findings of both reviews are listed in the following table.
      - M6 is the crossing layer, and its tracks in the band are budgeted
        with the channel widths (specification, floorplan section).
      - Global-route congestion map of the macro band (placement run
-       record).
+       record); runs B1 and R3 routed with no global-route overflow and no
+       router marker, M6 carrying 142 mm of signal wire in B1.
    * - DR-13
      - "At most one slot in 16" allows an arbiter that gives updates no slot
        while checks wait.
@@ -150,9 +158,10 @@ The findings of both reviews are listed in the following table.
    * - SR-3
      - A check directly behind a setup of its subscriber is refilled at the
        old entry's profile and capped at the old burst.
-     - High     - S4 takes the profile number of each way from the S5 register of the
-       operation one slot ahead when the sets match, so the refill and the
-       cap use the profile that the setup wrote.
+     - High
+     - S3 takes the profile number of each way from the operation one slot
+       ahead when the sets match, so the refill and the cap use the profile
+       that the setup wrote.
      - Testbench run ``adjacent``, case of a setup with a new profile
        followed by a check.
    * - SR-4
@@ -164,8 +173,9 @@ The findings of both reviews are listed in the following table.
        it is distributed, so assertion and release are both timed. The port
        gates stay on the asynchronous reset, and the minimum reset is
        lengthened.
-     - Timing of the reset distribution in every mode and corner;
-       testbench reset runs.
+     - Timing of the reset distribution in every mode and corner (run R3:
+       functional mode passes; removal at the synchronizers in shift mode
+       misses by 14.4 ps, open); testbench reset runs.
 
 3. Findings of the models and the implementation
 ================================================

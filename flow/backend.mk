@@ -28,6 +28,10 @@ CELL_GDS        = $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
 # The fakeram macros ship no layout and stay black boxes in the GDS
 BLACK_BOXES     = fakeram.*
 
+# The database that is signed off and handed over: final from the finish
+# stage, or eco_final from the ECO stage (SIGNED_STEM=eco_final)
+SIGNED_STEM    ?= final
+
 VIEWS_DIR       = $(SAV_DIR)/views
 VIEW_CORNERS    = slow fast
 LAYOUT_IMAGE    = runs/sav_layout.png
@@ -127,11 +131,11 @@ $(SAV_DIR)/eco_final.gds: $(STAMPS)/eco_gds.stamp
 # Hand-off views, one session for each corner
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/views.stamp: FORCE | $(SAV_DIR)/final.odb
-	$(call stage_stamp,$(VIEWS_SCRIPT),$(SDC_FUNC) $(SDC_SHIFT) flow/stack_setup.py $(SAV_DIR)/final.odb)
+$(STAMPS)/views.stamp: FORCE | $(SAV_DIR)/$(SIGNED_STEM).odb
+	$(call stage_stamp,$(VIEWS_SCRIPT),$(SDC_FUNC) $(SDC_SHIFT) flow/stack_setup.py $(SAV_DIR)/$(SIGNED_STEM).odb)
 
 $(VIEWS_DIR)/sav_%.lib: $(STAMPS)/views.stamp
-	$(call backend_run,$(VIEWS_SCRIPT),$@,13_views_$*,$(THREADS),VIEW_CORNER=$*)
+	$(call backend_run,$(VIEWS_SCRIPT),$@,13_views_$*,$(THREADS),VIEW_CORNER=$* VIEW_SOURCE=$(SAV_DIR)/$(SIGNED_STEM).odb)
 
 # Both sessions write the corner-free views, so they run one after the other
 $(VIEWS_DIR)/sav_fast.lib: $(VIEWS_DIR)/sav_slow.lib
@@ -140,7 +144,7 @@ $(VIEWS_DIR)/sav_fast.lib: $(VIEWS_DIR)/sav_slow.lib
 # Layout picture
 # ----------------------------------------------------------------------------
 
-$(LAYOUT_IMAGE): $(STAMPS)/gds.stamp $(IMAGE_SCRIPT) | $(SAV_DIR)/final.gds
-	$(KLAYOUT) -zz -r $(IMAGE_SCRIPT) -rd gds_file=$(SAV_DIR)/final.gds \
+$(LAYOUT_IMAGE): $(SAV_DIR)/$(SIGNED_STEM).gds $(IMAGE_SCRIPT)
+	$(KLAYOUT) -zz -r $(IMAGE_SCRIPT) -rd gds_file=$(SAV_DIR)/$(SIGNED_STEM).gds \
 	    -rd tech_file=$(KLAYOUT_TECH) -rd layer_file=$(KLAYOUT_LAYERS) -rd image_file=$@ -rd width=800 > $(LOGS)/image.log 2>&1 \
 	    || (tail -n 20 $(LOGS)/image.log; exit 1)

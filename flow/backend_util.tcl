@@ -396,3 +396,155 @@ proc check_slvt_share {ceiling failed_db} {
       [expr {100.0 * $share}] [expr {100.0 * $ceiling}] $failed_db]
   }
 }
+
+# ----------------------------------------------------------------------------
+# ECO timing
+# ----------------------------------------------------------------------------
+
+# Nets whose instance pins differ from an earlier net_pins record
+proc changed_nets {block start_pins} {
+  set nets {}
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
+      lappend nets [$block findNet $name]
+    }
+  }
+  return $nets
+}
+
+# One mode's constraints on extracted parasitics, given as corner and SPEF
+# pairs. The timer is cleared first, because constraints read on top of
+# another mode's keep that mode's exceptions. Changed nets are estimated from
+# their placement.
+proc load_mode {sdc spef_files {changed {}}} {
+  global scan_enable_port
+  sta::clear_sta
+
+  # The sign-off procedure that the constraints source records every input
+  # delay with a reference pin and refuses to set one again. The cleared
+  # timer holds none, so the record is emptied with it.
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+
+  # Extracted wires of changed nets name pins that have left them (STA-1651)
+  suppress_message STA 1651
+  foreach {corner path} $spef_files {
+    read_spef -corner $corner $path
+  }
+  foreach net $changed {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+
+  # The scan enable is left free in both modes, as in the earlier stages.
+  # Held at 1 it also stops the clock at every gate in the timer, which
+  # leaves the gated registers without checks in shift mode.
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew repair
+# ----------------------------------------------------------------------------
+
+# Clock nets with input pins over the slew ceiling in ps, each as its net,
+# those pins and their worst slew. The worst over the corners is the slow
+# corner's.
+proc slow_clock_nets {block ceiling} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set far   {}
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [sta::find_net [$net getName]]] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $ceiling} {
+        lappend far $pin
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {[llength $far] > 0} {
+      lappend found [list $net $far $worst]
+    }
+  }
+  return $found
+}
+
+# Mean latest rising arrival in ps behind clock pins: at the output of a
+# buffer or gate, at the pin itself for a register or macro
+proc clock_sink_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set measured $pin
+    if {![get_property $pin is_register_clock]} {
+      set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+      if {[llength $outputs] > 0} {
+        set measured [lindex $outputs 0]
+      }
+    }
+    set total [expr {$total + [get_property $measured arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# The net that a new clock buffer drives joins the tree, and its wires and
+# those of the net that feeds the buffer are estimated
+proc join_clock_tree {buffer tree_net} {
+  set db_buffer [sta::sta_to_db_inst $buffer]
+  set net       [[$db_buffer getFirstOutput] getNet]
+  $net setSigType CLOCK
+  if {[$tree_net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$tree_net getNonDefaultRule]
+  }
+  foreach pin [get_pins -of_objects $buffer] {
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+  }
+  return [$db_buffer getName]
+}
+
+# Far pins of a clock net move behind a new buffer at their centroid. The
+# buffer takes most of the wire off the net, and with it the wire delay that
+# the tree was balanced with, so buffers of the same cell go ahead of it
+# until the far pins' arrival at the slow corner is back within half a
+# buffer delay. Returns the new buffers' names, the one at the pins first,
+# and the arrival in ps before and after.
+proc split_clock_net {net far buffer_cell} {
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set target [clock_sink_arrival $far]
+
+  set x 0.0
+  set y 0.0
+  foreach pin $far {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+  }
+  set location [list [expr {$x / [llength $far] / $dbu}] [expr {$y / [llength $far] / $dbu}]]
+
+  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $far -location $location \
+    -buffer_name clkbuf_slew -net_name clknet_slew]
+  set names  [list [join_clock_tree $buffer $net]]
+  set input  [get_pins -of_objects $buffer -filter "direction == input"]
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  set step   [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+
+  set short [expr {$target - [clock_sink_arrival $far]}]
+  while {$short > $step / 2} {
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $input] -location $location \
+      -buffer_name delaybuf_slew -net_name clknet_slew]
+    lappend names [join_clock_tree $buffer $net]
+    set input [get_pins -of_objects $buffer -filter "direction == input"]
+    set left  [expr {$target - [clock_sink_arrival $far]}]
+    if {$left >= $short} {
+      break
+    }
+    set short $left
+  }
+  return [list $names $target [clock_sink_arrival $far]]
+}

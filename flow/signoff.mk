@@ -8,14 +8,14 @@
 
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-SIGNOFF_BUILD   ?= finish gds views
+SIGNOFF_BUILD   ?= $(if $(filter eco_final,$(SIGNED_STEM)),eco,finish gds) views
 SIGNOFF_LOGS     = build/own_checks/signoff
 SIGNOFF_PENDING  = signoff/pending
 CASE_LOGS        = build/own_checks/cases
 
-FINAL_ODB        = $(SAV_DIR)/final.odb
-FINAL_NETLIST    = $(SAV_DIR)/final.v
-FINAL_GDS        = $(SAV_DIR)/final.gds
+FINAL_ODB        = $(SAV_DIR)/$(SIGNED_STEM).odb
+FINAL_NETLIST    = $(SAV_DIR)/$(SIGNED_STEM).v
+FINAL_GDS        = $(SAV_DIR)/$(SIGNED_STEM).gds
 ABSTRACT         = $(VIEWS_DIR)/sav.lef
 POWER_SOURCES    = $(VIEWS_DIR)/sav_power.toml
 SIGNOFF_SOURCES  = signoff/sav_power.toml
@@ -51,7 +51,7 @@ signoff: $(SIGNOFF_BUILD)
 	exit $$status
 
 signoff-command:
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(SAV_DIR) > $(SIGNOFF_LOGS)/signoff.log 2>&1; status=$$?; \
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(SAV_DIR) -D stem=$(SIGNED_STEM) > $(SIGNOFF_LOGS)/signoff.log 2>&1; status=$$?; \
 	verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log); \
 	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG): $$verdict"; \
 	printf "%-18s %s\n" signoff "$$verdict" > $(SIGNOFF_LOGS)/signoff.result; \

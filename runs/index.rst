@@ -93,8 +93,43 @@ tool's lines, the diagnosis and the fix.
      - -
      - 6,881
      - placement.rst, section 6
+   * - B1
+     - 778e917
+     - routed, sign-off
+     - 7
+     - -19.9
+     - -46.9
+     - -4.1
+     - 0
+     - 0
+     - 8,893
+     - backend.rst, section 2
+   * - R2
+     - 778e917
+     - routed, sign-off
+     - 7
+     - -53.7
+     - -1,138
+     - -9.0
+     - 0
+     - 0
+     - 9,040
+     - backend.rst, section 3
+   * - R3
+     - 778e917
+     - routed, sign-off
+     - 7
+     - -24.9
+     - -372
+     - -16.4
+     - 0
+     - 0
+     - 8,956
+     - backend.rst, section 4
 
-Area is the macro and cell area reported by synthesis for S1 and the
+Area is the macro and cell area reported by synthesis for S1, the
 standard-cell area at global placement, before scan stitching, for the P
-runs. The synthesis slack of
+runs, and the sign-off cell area for the routed runs. For the routed runs
+the slack figures are sign-off's, the hold figure is the worst at FF, and
+DRC counts markers outside the kit's stock rules. The synthesis slack of
 S1 is an estimate with ideal clocks and no wires.

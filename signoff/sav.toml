@@ -3,14 +3,16 @@
 include = ["signoff/sav.limits.toml", "signoff/sav_power.toml"]
 design  = "design.json"
 
-# The flow's build folder; make signoff passes its own with -D build=DIR
+# The flow's build folder and the finished database's name in it (final,
+# or eco_final after the ECO stage); make signoff passes both with -D
 [vars]
 build = "build/sav"
+stem  = "final"
 
 [files]
 synth = "$build/synth.v"
-odb   = "$build/final.odb"
-gds   = "$build/final.gds"
+odb   = "$build/$stem.odb"
+gds   = "$build/$stem.gds"
 
 # ---------------------------------------------------------------- macros
 

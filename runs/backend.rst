@@ -1,0 +1,260 @@
+==========================================
+Clock tree, routing and sign-off runs
+==========================================
+
+1. Runs
+=======
+
+The runs below took RTL commit 778e917 (window depth 7) from detailed
+placement through the clock tree, repair, routing on M2 to M7, fill and GDS,
+and through the whole ``signoff run``. Each started from the detailed
+placement of one placement run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Run
+     - Placement
+     - Flow
+   * - B1
+     - development placement of the placement stage before commit a13c0b6
+       (mesh B grid, chains ending on any register)
+     - ``flow/cts.tcl``, ``route.tcl`` and ``finish.tcl`` of commit a13c0b6,
+       run by script into a scratch folder, then ``signoff run`` whole
+   * - R2
+     - run P5 (commit b0a1183 placement stages, scan outputs gated)
+     - ``make views`` with a clock tree stage that split wide leaf nets,
+       then ``signoff run`` whole
+   * - R3
+     - run P5
+     - ``make views`` with the clock tree stage of commit a13c0b6, then
+       ``signoff run`` whole; the ECO stage on its result
+
+Stages ran with 4 threads, routing with 8, on a machine shared with other
+runs.
+
+2. Run B1
+=========
+
+2.1 Flow figures
+----------------
+
+The clock tree stage took 234 s and routing 2,382 s. Global routing used
+27.2% of the adjusted resources with no overflow, and the detailed router
+ended with no marker after its fifth pass. The routing stage's own timing
+at each step is given in the following table (ps).
+
++----------------------------------+-----------+-----------+-----------+-----------+
+| Step                             | Setup WNS | Setup TNS | Hold WNS  | Hold WNS  |
+|                                  | SS        | SS        | SS        | FF        |
++==================================+===========+===========+===========+===========+
+| Clock tree stage, after repair   | +0.2      | 0         | +16.1     | +8.0      |
++----------------------------------+-----------+-----------+-----------+-----------+
+| Global route, before repair      | -73.1     | -7,734    | -83.7     | -100.6    |
++----------------------------------+-----------+-----------+-----------+-----------+
+| Global route, after repair       | -7.6      | -23.7     | +11.3     | +5.7      |
++----------------------------------+-----------+-----------+-----------+-----------+
+| Routed and extracted             | -19.9     | -46.9     | +10.0     | -4.1      |
++----------------------------------+-----------+-----------+-----------+-----------+
+
+2.2 Sign-off
+------------
+
+``signoff run signoff/sav.toml -D build=build/b1`` ran whole on the finished
+database (54,283 cells, utilization 56.5%). Lock, design, bench, coverage,
+mutants, size, goals, sdc, constrained and exceptions passed. Placement,
+macros, grid, routing (no marker, no open or short), power, IR drop, DRC
+(no marker outside the rules that stock blocks break, 46,547 markers in
+those), LVS, gate-level simulation, equivalence, the RTL comparison,
+crossings, corners and parasitics had nothing failing but the open rows of
+``signoff/pending`` that still named them. The misses were these:
+
+- structure: three constant outputs (``vrd_data[1:0]`` and ``vrd_data[19]``)
+  and 119 unread inputs (``desc_data[7:2]``, ``desc_data[191:160]``,
+  ``upd_data[80:0]``), all fixed at 0 or unused by the interface
+  specification, sections 4.1, 4.3 and 4.4, and not listed.
+- slack: setup -19.9 ps at SS in ``func`` (7 endpoints, the compare stage's
+  reason code); hold -4.1 ps at FF (15 scan inputs); removal -26.3 ps in
+  ``shift`` from ``rst_n`` to the reset synchronizers' first stage, at every
+  corner.
+- electrical: 8 inputs of leaf buffers below the window's eviction clock
+  gate at 387 ps of slew (limit 320), on one branch net whose buffer stood
+  up to 120 um from its loads.
+- clocks: clock-pin slew 86 ps at TT (limit 60) on 8 ``ring_clk``
+  registers of one leaf that straddled a macro; port skew 112.8 ps at SS
+  (limit 55.6 ps from the mean), 122 of 1,633 port registers over.
+
+Power on the bench workload was 49.6 mW, of which 33.5 mW in the macros by
+their Liberty views and the locked macro figures. IR drop with the supply
+fed over every M7 strap was 0.74%; the bump sources were not yet in the
+configuration.
+
+2.3 Diagnosis
+-------------
+
+The port registers that broke the skew limit were of two kinds. The last
+register of each scan chain drives ``scan_out``, which the functional
+constraints time, so 32 registers anywhere in the tree counted as port
+registers; one of them, a window row behind its clock gate, arrived 113 ps
+after the mean. The second stage of the pass-through bus reached 585 ps at
+SS, against about 480 ps for the other port registers: its leaves in the
+south-east corner of the macro band hang on a branch buffer about 95 um
+away.
+
+The scan outputs also stayed unknown for about 520 cycles after reset in
+the four-state reset simulation of the final netlist, since the chains end
+on registers without reset.
+
+2.4 Fixes
+---------
+
+- Each scan output now leaves through an AND gate with ``test_mode``
+  (``flow/scan_stitch.tcl``), so in functional operation the output is 0
+  and no register drives it. A first fix that ended each chain on a
+  register with a synchronous reset, chosen by its synthesized name, failed
+  the four-state simulation: synthesis gives such names to registers whose
+  reset-like term is not the reset.
+- Run R2 tried a clock tree stage that split every leaf net whose registers
+  lay more than 20 um from its buffer (section 3). It made things worse and
+  was taken out.
+- The constant outputs and unread inputs are listed under ``[[allow]]`` in
+  ``signoff/sav.toml`` with their reasons.
+- The ECO stage repairs hold and removal in mode ``shift`` as well as
+  setup and hold in ``func``.
+
+3. Run R2
+=========
+
+Run R2 placed the netlist with the scan output gates (placement run P5:
+setup -5.8 ps, TNS -33.4 ps after detailed placement) and built the clock
+tree with one change: every leaf net whose registers lay more than 20 um
+from its buffer was split in two halves, each buffer moved to its half's
+centre and fed from the same parent. The stage split 118 leaves. Sign-off
+of the routed result found 60 leaf-buffer inputs at up to 866 ps of slew
+(limit 320), on the gated branches of the forwarding stages: the moved
+buffers and the extra loads lengthened parent nets that a clock gate
+drives. Port skew rose to 153.8 ps and clock skew to 336 ps, and setup
+reached -53.7 ps at SS on the policer's profile select from
+``u_forward.policer_window_q`` to ``u_policer.rates_s3_q``. The split was
+removed, and run R3 rebuilt the tree from the same placement with the
+earlier stage.
+
+R2 sign-off also showed where the remaining port skew comes from, by port
+group at SS (own script ``scripts/port_clock_skew.tcl`` on R2's extracted
+layout): the first register of each scan chain, which ``scan_in`` reaches
+in the functional constraints, arrives anywhere from 126 to 686 ps, and
+the pass-through output stage reaches 612 ps in the south-east corner of
+the macro band, against 433 to 529 ps for every other functional port
+group. IR drop with the bump feed points was 1.43% on mesh C at 50.5 mW.
+
+4. Run R3
+=========
+
+4.1 Flow figures
+----------------
+
+Run R3 rebuilt the clock tree and the route from placement run P5 with the
+clock tree stage of commit a13c0b6. The clock tree stage took 236 s and
+routing 2,968 s; global routing had no overflow and the detailed router
+left no marker. The routing stage's own timing is given in the following
+table (ps). The flow times the scan inputs with ``scan_en`` free, so its
+figures include shift paths at the functional period.
+
++----------------------------------+-----------+-----------+-----------+-----------+
+| Step                             | Setup WNS | Setup TNS | Hold WNS  | Hold WNS  |
+|                                  | SS        | SS        | SS        | FF        |
++==================================+===========+===========+===========+===========+
+| Clock tree stage, after repair   | +0.2      | 0         | +16.1     | +8.0      |
++----------------------------------+-----------+-----------+-----------+-----------+
+| Global route, before repair      | -201.2    | -9,833    | -84.5     | -88.7     |
++----------------------------------+-----------+-----------+-----------+-----------+
+| Global route, after repair       | -8.7      | -43.3     | +19.7     | -0.8      |
++----------------------------------+-----------+-----------+-----------+-----------+
+| Routed and extracted             | -24.9     | -370.7    | +4.6      | -16.2     |
++----------------------------------+-----------+-----------+-----------+-----------+
+
+4.2 Sign-off
+------------
+
+``signoff run signoff/sav.toml -D build=build/r2 -D stem=final -j 5
+--record`` ran whole (1,250 s) and ended SIGNOFF OPEN: 25 checks passed,
+slack, clocks and electrical are open, and frozen, antenna, rebuilt,
+levels and faults had nothing to judge. Its figures are in
+``runs/signoff.csv``. The main figures are given in the following table.
+
++----------------------------------+-------------------------------------------+
+| Figure                           | Value                                     |
++==================================+===========================================+
+| Setup slack, SS, ``func``        | -24.9 ps, 29 endpoints, 372 ps in all     |
++----------------------------------+-------------------------------------------+
+| Setup slack, TT and FF           | +129.3 ps and +201.8 ps                   |
++----------------------------------+-------------------------------------------+
+| Setup slack, ``shift``, SS       | +720.6 ps                                 |
++----------------------------------+-------------------------------------------+
+| Hold slack, FF, both modes       | -16.4 ps, 57 endpoints (scan inputs)      |
++----------------------------------+-------------------------------------------+
+| Removal, ``shift``               | -14.4 ps at FF, the reset synchronizers   |
++----------------------------------+-------------------------------------------+
+| Clock latency, skew, SS          | 494 ps mean, 229 ps skew                  |
++----------------------------------+-------------------------------------------+
+| Port skew, SS                    | 122.4 ps from the mean (limit 55.6)       |
++----------------------------------+-------------------------------------------+
+| Clock-pin slew, TT               | 158 ps on 15 ``ring_clk`` pins (limit 60) |
++----------------------------------+-------------------------------------------+
+| Power, bench workload, SS        | 50.3 mW (macros 33.5, clock 3.6,          |
+|                                  | leakage 1.2)                              |
++----------------------------------+-------------------------------------------+
+| IR drop, bump sources            | VDD 1.41% (8.85 mV), VSS 1.19% (7.53 mV)  |
++----------------------------------+-------------------------------------------+
+| DRC                              | no marker outside the stock rules         |
+|                                  | (72,738 in those)                         |
++----------------------------------+-------------------------------------------+
+| Cells, utilization               | 54,886 placed, 56.7%                      |
++----------------------------------+-------------------------------------------+
+| Signal wire                      | 673 mm                                    |
++----------------------------------+-------------------------------------------+
+
+The own checks of ``make signoff`` were run on the same database by their
+make targets (``make signoff-<check> SAV_DIR=build/r2``) and all passed:
+scan shift through every chain of the final netlist, the four-state reset
+simulation (RTL, synthesized and final netlist), SLVT share 1.78%, no shape
+above M7, core utilization (+8.7 points over the floorplan), the port
+registers' clock insertion report, clock-path slew (no limit set in the
+constraints), bench latency and the IR feed points.
+
+The worst setup path runs from ``u_forward.policer_window_q[4]`` through
+the profile select to ``u_policer.rates_s3_q[49]``. Its select net crosses
+the core to the 16 profile registers in ``u_regs``, and repair put a chain
+of four slew buffers on it (about 230 ps). The hold misses are scan inputs
+at FF, and the removal misses are the reset ports in mode ``shift``, whose
+paths the flow's repair does not see.
+
+4.3 ECO stage
+-------------
+
+The ECO stage ran on R3's finished database with the routing stage's SPEF.
+It split 13 clock nets with inputs over 250 ps of slew, then repaired the
+functional mode (estimate: setup -24.9 to -17.6 ps, hold +2.1 ps at FF) and
+the shift mode (hold and removal +10.0 ps at FF), inserting 196 hold
+buffers and resizing 9 cells. Its incremental detailed route stopped on a
+pin without access point (DRT-1231), and the stage fell back to routing
+every net again. Its routed result had not been judged by sign-off when
+this record was written.
+
+4.4 Remaining faults and their next fixes
+-----------------------------------------
+
+- Port skew: the first register of each scan chain is a port register of
+  the functional mode through ``scan_in``. Gating ``scan_in`` with
+  ``test_mode``, as ``scan_out`` is, or bounding it as an asynchronous input
+  of the functional mode, takes those 32 registers out. The pass-through
+  output stage's south-east leaves need a branch of their own from a higher
+  level of the tree.
+- Clock slew: one ``ring_clk`` leaf straddles a macro, and gated branches
+  below the forwarding stage and window clock gates have branch buffers far
+  from their loads. The ECO stage's clock split addresses the second.
+- Setup: the profile select is the one path family left; the ECO stage's
+  repair recovers 7 ps of its 25.
+- Removal and hold in ``shift``: the ECO stage repairs them; the routing
+  stage could do the same before detailed routing.

@@ -11,39 +11,47 @@ ring. The packet buffer's 544-bit egress bus crosses the block through two
 pipeline stages. The block is built flat in ASAP7 on a seven-metal stack
 (M1 to M7) with six SRAM macros.
 
-![Placed block: macro band in the south with three mirrored pairs, logic band in the north](runs/sav_placed.png)
+![Routed block of run R3: macro band in the south with three mirrored pairs, M6 and M7 supply mesh over the whole core](runs/sav_layout.png)
 
-The picture shows the placed database of run P3 (RTL commit 778e917, before
-the clock tree and routing): the six macros in the south band as three
-mirrored pairs, the pass-through stage columns at the west and east ends,
-and the M6 and M7 supply mesh.
+The picture shows the GDS of run R3 (RTL commit 778e917, placement run P5),
+drawn from M2 to M7 by `flow/layout_image.py`: the supply mesh of M6 and M7
+straps covers the core, the six macros sit in the south band.
 
 ## Targets and measured results
 
-The figures below come from RTL commit 778e917 (placement run P3, see
-`runs/placement.rst`) and from the testbench and mutant runs at commit
-a6c506e. Placement figures use ideal clocks and estimated wires. The block is
-not signed off: no clock tree, routing or GDS of the current RTL exists yet.
+The figures below come from the whole sign-off run of run R3
+(`signoff run signoff/sav.toml -D build=... -D stem=final --record`,
+figures in `runs/signoff.csv`), made on RTL commit 778e917 with the flow of
+commit fa8d5b0 (`runs/backend.rst`), unless the source says otherwise. The
+verdict was SIGNOFF OPEN: 25 checks passed, slack, clocks and electrical
+are open.
 
 | Target                                   | Required                 | Measured                                   | Source            |
 |------------------------------------------|--------------------------|--------------------------------------------|-------------------|
-| Core clock at SS, 5% OCV, 33 ps setup uncertainty | 900 MHz, slack >= 0 | -88.1 ps worst, -667 ps total, after placement | run P3 |
-| Trial-netlist goal for that slack        | within 5% (about -55 ps) | -88.1 ps (7.9%), not met                   | run P3            |
-| Ring clock                               | 100 MHz                  | +4,134 ps worst after placement            | run P3            |
-| Hold at FF                               | slack >= 0               | not measured (no clock tree yet)           |                   |
-| Port budgets and exceptions              | as locked                | sdc 23/23, constrained 19/19, exceptions 3/3 (early sign-off) | run P3 |
+| Core clock at SS, 5% OCV, 33 ps setup uncertainty | 900 MHz, slack >= 0 | -24.9 ps, 29 endpoints (not met)           | R3 sign-off       |
+| Hold at FF, both modes                   | slack >= 0               | -16.4 ps, 57 scan inputs (not met)         | R3 sign-off       |
+| Removal in `shift`                       | slack >= 0               | -14.4 ps at the reset synchronizers (not met) | R3 sign-off    |
+| Ring clock                               | 100 MHz                  | met in both modes at every corner          | R3 sign-off       |
+| Trial-netlist slack after placement      | within 5% (about -55 ps) | -5.8 ps                                    | run P5            |
+| Port registers' clock arrival            | within 5% of the period of the mean | 122.4 ps at SS (not met)        | R3 sign-off       |
+| Clock-pin slew at TT                     | at most 60 ps            | 158 ps on 15 `ring_clk` registers (not met) | R3 sign-off      |
+| Data and clock-tree slew                 | at most 320 ps           | 379 ps on 49 clock-buffer inputs (not met) | R3 sign-off       |
+| Port budgets, derates and exceptions     | as locked                | sdc, constrained, exceptions pass          | R3 sign-off       |
 | Verdict latency                          | at most 12 cycles        | 12 (worst over all 12 bench runs)          | bench             |
 | Pass-through latency                     | exactly 2 cycles         | 2                                          | bench             |
 | Check rate with updates waiting          | at least 421.8 Mpps      | 421.9 Mpps                                 | bench, workload   |
-| Rectangle, starting utilization          | 1.6:1, 48%               | 1.600, 48.0% (53.1% after repair)          | run P3            |
-| Pin edges, macro orientation, chains     | as planned               | floorplan check passed                     | run P3            |
-| Scan chains                              | 32, at most 500 flops    | 31 of 328 or 329 (clk), 1 of 140 (ring_clk) | run P3           |
-| SLVT share                               | at most 25%              | 2.0% after repair                          | run P3            |
-| Size                                     | about 50,000 cells       | 42,960 synthesized, 44,991 after repair (no taps or macros) | run P3 |
-| Static IR drop per rail                  | at most 2.5%             | not measured (hand estimate 1.7%, specification section 10) | |
-| No shape above M7                        | none                     | stack set-up checked; no GDS yet           | `make setup`      |
-| Mutants caught                           | 26 of 30, 14 of 20       | 29 of 30, 19 of 20                         | sign-off mutants  |
-| Coverage                                 | 90% lines and branches   | 100% lines, 98.6% branches                 | sign-off coverage |
+| Rectangle, starting utilization          | 1.6:1, 48%               | 1.600, 48.0% (56.7% routed)                | run P5, R3        |
+| Pin edges, macro orientation, chains     | as planned               | floorplan check passed                     | run P5            |
+| Scan chains                              | 32, at most 500 flops    | 31 of 328 or 329 (clk), 1 of 140 (ring_clk); shift simulation passes on the final netlist | R3 |
+| SLVT share                               | at most 25%              | 1.78%                                      | R3, own check     |
+| Size                                     | about 50,000 cells       | 42,954 synthesized, 54,886 placed (no fill or taps) | R3 sign-off |
+| Power on the bench workload              | (grid sized for 45 mW)   | 50.3 mW, of which 33.5 mW in the macros    | R3 sign-off       |
+| Static IR drop per rail, bumps as sources | at most 2.5%            | 1.41% VDD, 1.19% VSS                       | R3 sign-off       |
+| DRC, LVS, routing                        | clean                    | pass (no marker outside the kit's stock rules) | R3 sign-off   |
+| Gate-level simulation, equivalence, RTL comparison, crossings, structure | pass | pass                 | R3 sign-off       |
+| No shape above M7                        | none                     | own check passes on the GDS and the abstract | R3              |
+| Mutants caught                           | 26 of 30, 14 of 20       | 29 of 30, 19 of 20                         | R3 sign-off       |
+| Coverage                                 | 90% lines and branches   | 100% lines, 98.6% branches                 | R3 sign-off       |
 
 ## State
 
@@ -52,34 +60,50 @@ Closed at this commit:
 - Specification, interface specification, design review table and the
   protocol models (`doc/`), with the reference model and its tests.
 - Full RTL at `WINDOW_DEPTH` = 7, chosen by trial synthesis
-  (`runs/synthesis_depth.rst`).
-- The 12-run testbench passes on the RTL and on the RTL as Yosys reads it.
-  `signoff run signoff/sav.toml --only lock,design,bench,mutants,goals`
-  passes, and coverage passes.
-- The flow through detailed placement with its checks, the early sign-off
-  of the constraints on the placed database, and `make ci`.
-- The own checks of `scripts/`, each seen to fail on its bad input
-  (`make check-scripts`).
+  (`runs/synthesis_depth.rst`). RTL freeze is declared at commit 778e917
+  (specification, section 13).
+- The trial netlist: placement run P5 reaches -5.8 ps at SS after detailed
+  placement (`runs/placement.rst`).
+- The flow from synthesis to GDS and hand-off views by make: clock tree with
+  the SRAM clock pins hung on the register tree, post-tree repair at SS and
+  FF, routing on M2 to M7, fill, GDS, the abstract LEF, Liberty for each
+  corner from constraints without driving cells, the final netlist, SPEF
+  for each corner, SDC for each mode and the stack set-up script.
+- A whole sign-off run (R3) with 25 checks passing, among them DRC, LVS,
+  routing, grid, IR drop with the bumps as sources, power, gate-level
+  simulation, equivalence, the RTL comparison, crossings and structure.
+- The own checks run by `make signoff`, all passing on run R3: scan shift
+  through every chain on the final netlist, four-state reset simulation on
+  the RTL, the synthesized and the final netlist, SLVT share, no shape
+  above M7, core utilization, clock insertion at the port registers (a
+  report), clock-path slew (no limit in the constraints, so nothing to
+  judge), verdict and pass-through latency, and the IR feed points. Each is
+  seen to fail on its bad input (`make check-scripts`).
+- `make ci` runs lock, design, bench, mutants, coverage and goals, the
+  model tests, the flow through placement with its checks, the early
+  sign-off and the floorplan check with its planted-fault case.
 
 Open (each miss is listed in `signoff/pending`):
 
-- Setup slack after placement is -88.1 ps on the S4 refill product; the
-  trial-netlist goal of about -55 ps is not met (`runs/placement.rst`,
-  section 4).
-- Clock tree, routing, fill, GDS, the ECO stage, the hand-off views and the
-  whole `signoff run` on the current RTL have not run. The back-end stage
-  scripts (`flow/cts.tcl`, `route.tcl`, `finish.tcl`, `eco.tcl`,
-  `views.tcl`, `gds.py`, `flow/backend.mk`) are committed as developed on a
-  depth-8 development database; they have not run on the current RTL, and
-  their results are not figures of this design.
-- IR drop, DRC, LVS, gate-level simulation, equivalence and crossings wait
-  for the routed database.
-- RTL freeze is not declared.
+- Slack: setup -24.9 ps at SS on the policer's profile select, hold -16.4
+  ps at FF on scan inputs, and removal in `shift` at the reset
+  synchronizers, which the flow's repair does not see because it reads only
+  the functional constraints. The ECO stage (`flow/eco.tcl`, `make eco`)
+  repairs setup and hold in both modes and splits slow clock nets; its
+  estimate on run R3 left -17.6 ps of setup, and its routed result had not
+  been judged by sign-off at this commit.
+- Clocks: port skew (the first register of each scan chain counts as a port
+  register through `scan_in`, and the pass-through output stage's leaves in
+  the south-east corner hang on a branch buffer about 95 um away) and
+  clock-pin slew at TT on one `ring_clk` leaf.
+- Electrical: leaf-buffer inputs on gated branches whose branch buffers
+  stand far from their loads.
 - Two mutants survive: a counter bit that needs 2^24 updates to show, and a
   refresh pointer bit that is correct at every grant, so no port shows it.
 
-The level is flat, so flat timing across a hierarchy does not apply. The
-`signoff` command is the project's sign-off, and only SIGNOFF PASS counts.
+The level is flat, so flat timing across a hierarchy does not apply: there
+is no hardened block below `sav`. The `signoff` command is the project's
+sign-off, and only SIGNOFF PASS counts.
 
 ## Layout of the repository
 
@@ -105,10 +129,15 @@ the project's sign-off. `make model` also needs rumur.
 
 | Command            | Result                                                      |
 |--------------------|-------------------------------------------------------------|
-| `make ci`          | The test command: sign-off of lock, design, bench and mutants, model tests, the flow through global placement with its checks, the early sign-off and the floorplan check |
+| `make ci`          | The test command: sign-off of lock, design, bench, mutants, coverage and goals, model tests, the flow through global placement with its checks, the early sign-off, the floorplan check and its planted-fault case |
 | `make setup`       | Seven-metal technology LEF, abstracts, RC and layer map in `build/platform/` |
 | `make synth`       | `build/sav/synth.v`                                         |
 | `make detail`      | Placed and repaired database `build/sav/5_detail.odb`       |
+| `make cts route finish gds` | Clock tree, routing, fill and GDS: `build/sav/final.odb`, `final.gds` |
+| `make views`       | Hand-off views in `build/sav/views/`                        |
+| `make eco`         | ECO round on the finished database: `build/sav/eco_final.gds` |
+| `make signoff`     | Everything to GDS and views, then `signoff run` and every own check; fails on any of them. `SIGNED_STEM=eco_final` signs off the ECO's result |
+| `make power-sources` | IR feed points from the finished database, to be copied to `signoff/sav_power.toml` |
 | `make model`       | Murphi models (outside CI)                                  |
 | `make check-scripts` | The own checks, each on a bad input on which it must fail |
 
