@@ -233,14 +233,36 @@ paths the flow's repair does not see.
 4.3 ECO stage
 -------------
 
-The ECO stage ran on R3's finished database with the routing stage's SPEF.
-It split 13 clock nets with inputs over 250 ps of slew, then repaired the
-functional mode (estimate: setup -24.9 to -17.6 ps, hold +2.1 ps at FF) and
-the shift mode (hold and removal +10.0 ps at FF), inserting 196 hold
-buffers and resizing 9 cells. Its incremental detailed route stopped on a
-pin without access point (DRT-1231), and the stage fell back to routing
-every net again. Its routed result had not been judged by sign-off when
-this record was written.
+The ECO stage (``flow/eco.tcl``) ran on R3's finished database with the
+routing stage's SPEF (``build/r3eco``, 4 threads, routing with 6). It split
+13 clock nets with inputs over 250 ps of slew, then repaired the functional
+mode (estimate: setup -24.9 to -17.6 ps, hold +2.1 ps at FF) and the shift
+mode (hold and removal +10.0 ps at FF), inserting 196 hold buffers and
+resizing 9 cells; 518 cells were added or resized and 1,008 nets lost their
+wires. Its incremental detailed route stopped on a pin without access point
+(DRT-1231) after one pass, and the stage fell back to routing every net
+again from a new global route, which ended with no marker. The extracted
+result was worse than its input, as the following table gives (ps), because
+the whole new route differs from the wires that the repair was judged on.
+
++----------------------------------+-----------+-----------+-----------+
+| Figure                           | Before    | Estimate  | Routed    |
++==================================+===========+===========+===========+
+| Setup WNS, SS, ``func``          | -24.9     | -17.6     | -85.4     |
++----------------------------------+-----------+-----------+-----------+
+| Hold WNS, FF, ``func``           | -16.2     | +2.1      | -93.4     |
++----------------------------------+-----------+-----------+-----------+
+| Hold WNS, FF, ``shift``          | -15.1     | +10.0     | -93.4     |
++----------------------------------+-----------+-----------+-----------+
+| Clock nets over 250 ps           | 13        | 0         | 4         |
++----------------------------------+-----------+-----------+-----------+
+
+The stage also stopped on a Tcl error while writing its last report lines,
+after the database and the SPEF were written. Its result is therefore not
+signed off: the signed database stays R3's ``final.odb``. The ECO round
+needs an incremental route that recovers from DRT-1231 by rerouting only
+the nets that the router names, as the tool's known workaround does, so
+that the kept wires, and the timing they were repaired on, stay.
 
 4.4 Remaining faults and their next fixes
 -----------------------------------------
@@ -255,6 +277,6 @@ this record was written.
   below the forwarding stage and window clock gates have branch buffers far
   from their loads. The ECO stage's clock split addresses the second.
 - Setup: the profile select is the one path family left; the ECO stage's
-  repair recovers 7 ps of its 25.
+  repair recovered 7 ps of its 25 in estimate, which the full reroute lost.
 - Removal and hold in ``shift``: the ECO stage repairs them; the routing
   stage could do the same before detailed routing.

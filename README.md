@@ -89,9 +89,12 @@ Open (each miss is listed in `signoff/pending`):
   ps at FF on scan inputs, and removal in `shift` at the reset
   synchronizers, which the flow's repair does not see because it reads only
   the functional constraints. The ECO stage (`flow/eco.tcl`, `make eco`)
-  repairs setup and hold in both modes and splits slow clock nets; its
-  estimate on run R3 left -17.6 ps of setup, and its routed result had not
-  been judged by sign-off at this commit.
+  repairs setup and hold in both modes and splits slow clock nets; on run
+  R3 its estimate reached -17.6 ps of setup with hold met, but its
+  incremental route stopped on a pin without access point (DRT-1231), the
+  fallback rerouted every net, and the routed result was worse (-85.4 ps
+  setup, -93.4 ps hold), so it is not signed off (`runs/backend.rst`,
+  section 4.3).
 - Clocks: port skew (the first register of each scan chain counts as a port
   register through `scan_in`, and the pass-through output stage's leaves in
   the south-east corner hang on a branch buffer about 95 um away) and
