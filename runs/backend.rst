@@ -257,8 +257,10 @@ the whole new route differs from the wires that the repair was judged on.
 | Clock nets over 250 ps           | 13        | 0         | 4         |
 +----------------------------------+-----------+-----------+-----------+
 
-The stage also stopped on a Tcl error while writing its last report lines,
-after the database and the SPEF were written. Its result is therefore not
+The script as it ran then stopped on a Tcl error while writing its last
+report lines, after the database and the SPEF were written; those lines of
+the committed script, run again on the written database and SPEF, print
+the four slow clock nets without error. Its result is therefore not
 signed off: the signed database stays R3's ``final.odb``. The ECO round
 needs an incremental route that recovers from DRT-1231 by rerouting only
 the nets that the router names, as the tool's known workaround does, so
