@@ -266,7 +266,37 @@ needs an incremental route that recovers from DRT-1231 by rerouting only
 the nets that the router names, as the tool's known workaround does, so
 that the kept wires, and the timing they were repaired on, stay.
 
-4.4 Remaining faults and their next fixes
+4.4 ECO trials on run B1
+------------------------
+
+The same stage was tried on B1's finished database with B1's sign-off
+SPEF. Before routing its repair reached, in estimate, +0.2 ps setup at SS,
++0.3 ps hold at FF, and +10.0 ps hold and removal at FF in ``shift``;
+``repair_timing -hold`` acts on the removal checks and put a delay cell
+after each reset port. A bare clock-net split made its branch about 100 ps
+early (-98 ps setup), so the split now adds buffers ahead of the new one
+until the far pins' arrival is back within half a buffer delay. Three ways
+of finishing the route were tried, as the following table gives.
+
++----------------------------------------------+---------------------------------------------+
+| Route after DRT-1231                         | Result                                      |
++==============================================+=============================================+
+| Every wire removed, old guides kept          | 653 markers through 64 passes, stage fails  |
++----------------------------------------------+---------------------------------------------+
+| Every wire removed, new global route         | no marker in 63 min; sign-off: removal      |
+|                                              | passes (+12.2 ps at FF), setup -65.9 ps,    |
+|                                              | hold -70.6 ps, port skew 93.0 ps            |
++----------------------------------------------+---------------------------------------------+
+| Only the nets that the router names rerouted | past DRT-1231 on the third run, then 2,029  |
+| (the committed script)                       | markers through 64 passes, stage fails      |
++----------------------------------------------+---------------------------------------------+
+
+The markers that stay lie at the tops of the macro channels, between
+rerouted nets and kept wires or supply straps. The repair is sound; the
+stage needs an incremental route that converges with the kept wires
+before its result can be signed off.
+
+4.5 Remaining faults and their next fixes
 -----------------------------------------
 
 - Port skew: the first register of each scan chain is a port register of
