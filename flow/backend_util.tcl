@@ -244,6 +244,148 @@ proc move_branch_sinks {block} {
   return $moved
 }
 
+# Centre of an instance pin's shapes, in database units
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Input net of a clock buffer, NULL for any other driver
+proc clock_buffer_input {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Loads of a clock net farther than its reach from the driver, in groups
+# whose members lie within the group radius of the group's first (farthest)
+# member. A net that reaches a register or clock gate is a leaf net, any
+# other a branch net. Returns {net leaf {group ...}} entries; each group is
+# a list of instance pins.
+proc far_clock_loads {block leaf_reach branch_reach leaf_radius branch_radius} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [clock_buffer_input [$driver getInst]] eq "NULL"} {
+      continue
+    }
+    lassign [iterm_center $driver] dx dy
+    set leaf  0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        set leaf 1
+      }
+      lassign [iterm_center $iterm] x y
+      lappend loads [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+    }
+    set reach  [expr {($leaf ? $leaf_reach : $branch_reach) * $dbu}]
+    set radius [expr {($leaf ? $leaf_radius : $branch_radius) * $dbu}]
+    set far {}
+    foreach load [lsort -real -decreasing -index 3 $loads] {
+      if {[lindex $load 3] > $reach} {
+        lappend far $load
+      }
+    }
+    set groups {}
+    while {[llength $far] > 0} {
+      set far [lassign $far seed]
+      lassign $seed - sx sy
+      set group [list [lindex $seed 0]]
+      set rest  {}
+      foreach load $far {
+        lassign $load iterm x y
+        if {abs($x - $sx) + abs($y - $sy) <= $radius} {
+          lappend group $iterm
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      lappend groups $group
+    }
+    if {[llength $groups] > 0} {
+      lappend found [list $net $leaf $groups]
+    }
+  }
+  return $found
+}
+
+# A group of a clock net's loads moves to a new buffer at the group's centre,
+# fed from the net that feeds the driver `levels` buffers up. With `repeat`,
+# a second new buffer beside the driver feeds the first, so that the group's
+# long wire has a driver and a load of its own; with levels one more than
+# the buffers added, the loads pass as many buffers as before. Returns the
+# new buffers, the one at the group last, or nothing where the tree has
+# fewer buffer levels.
+proc regroup_clock_loads {net group buffer_cell name levels {repeat 0}} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set source $net
+  set driver [[$net getFirstOutput] getInst]
+  for {set level 0} {$level < $levels} {incr level} {
+    set output [$source getFirstOutput]
+    if {$output eq "NULL"} {
+      return {}
+    }
+    set source [clock_buffer_input [$output getInst]]
+    if {$source eq "NULL"} {
+      return {}
+    }
+  }
+  set x 0
+  set y 0
+  foreach iterm $group {
+    lassign [iterm_center $iterm] px py
+    incr x $px
+    incr y $py
+  }
+  set count [llength $group]
+  set stops {}
+  if {$repeat} {
+    lappend stops [list ${name}_r {*}[$driver getLocation]]
+  }
+  lappend stops [list $name [expr {$x / $count}] [expr {$y / $count}]]
+  set buffers {}
+  foreach stop $stops {
+    lassign $stop stop_name stop_x stop_y
+    set buffer [odb::dbInst_create $block $master $stop_name]
+    set output [odb::dbNet_create $block clknet_$stop_name]
+    $output setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $output setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $stop_x $stop_y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    set source $output
+  }
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  return $buffers
+}
+
 # Cells that drive clock nets: tree buffers and clock gates
 proc clock_cells {block} {
   set cells {}

@@ -26,6 +26,17 @@ set tree_buffers    {BUFx12_ASAP7_75t_L}
 set cluster_size    10
 set cluster_reach   15
 
+# Reach of a leaf net's and of a branch net's driver in um, and the radius
+# of a group of far loads that one new buffer takes over
+set leaf_reach      20
+set branch_reach    50
+set leaf_radius     12
+set branch_radius   30
+set regroup_buffer  BUFx12_ASAP7_75t_L
+
+# Launch registers clocked one buffer early (useful skew)
+set early_clock_registers {u_pipeline.u_forward.policer_window_q*}
+
 # Hold margin covers the difference between these estimates and the
 # extracted layout, and the few picoseconds that a top level adds
 set setup_margin    0
@@ -179,6 +190,123 @@ global_connect
 detailed_placement
 check_placement
 
+# ----------------------------------------------------------------------------
+# Far loads of the tree's nets
+# ----------------------------------------------------------------------------
+
+# The tree builder balances its nets on placement estimates, but a branch
+# point that it draws among the macros is legalized into a channel up to
+# 150 um from the loads of its net, and a leaf buffer can end across a
+# macro from some of its registers, so the reach is judged on the legalized
+# tree. Run R3 extracted such nets at up to 379 ps of slew at the slow
+# corner, and clocked the pass-through output stage 100 ps after the other
+# port registers. Each group of loads beyond the reach moves to a new buffer
+# at the group's centre. On a leaf net it
+# is fed from the net above, beside the leaf buffer in the tree. On a branch
+# net a second new buffer beside the driver feeds it, so the group's long
+# wire has a driver and one load of its own, and the pair is fed two levels
+# up, so the loads pass as many buffers as before. (New branch buffers at
+# the groups fed from the net above moved every long wire onto the nets
+# above, and the latency estimate of the window rows rose from 569 to
+# 710 ps at SS; fed from the driver's place, the group's wire kept 280 ps of
+# slew in the estimate.)
+set regroup_report {}
+set index 0
+foreach entry [far_clock_loads $block $leaf_reach $branch_reach $leaf_radius $branch_radius] {
+  lassign $entry net leaf groups
+  set name [$net getName]
+
+  # Where every load is far, the nearest group stays with the driver, and a
+  # leaf buffer moves to that group's centre: run R3's ring_clk leaves were
+  # legalized into the channel west of a macro, 30 um from all their
+  # registers, and extracted at up to 158 ps of clock-pin slew at TT
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      incr loads
+    }
+  }
+  set moving 0
+  foreach group $groups {
+    incr moving [llength $group]
+  }
+  if {$moving == $loads} {
+    set kept   [lindex $groups end]
+    set groups [lrange $groups 0 end-1]
+    if {$leaf} {
+      set x 0
+      set y 0
+      foreach iterm $kept {
+        lassign [iterm_center $iterm] px py
+        incr x $px
+        incr y $py
+      }
+      set driver [[$net getFirstOutput] getInst]
+      $driver setPlacementStatus PLACED
+      $driver setLocation [expr {$x / [llength $kept]}] [expr {$y / [llength $kept]}]
+      lappend regroup_report [format "%-60s %3d loads, driver %s moved to them" $name [llength $kept] [$driver getName]]
+    }
+  }
+  foreach group $groups {
+    if {$leaf} {
+      set buffers [regroup_clock_loads $net $group $regroup_buffer clkbuf_regroup_$index 1]
+    } else {
+      set buffers [regroup_clock_loads $net $group $regroup_buffer clkbuf_regroup_$index 2 1]
+      if {[llength $buffers] == 0} {
+        set buffers [regroup_clock_loads $net $group $regroup_buffer clkbuf_regroup_$index 1 1]
+      }
+    }
+    if {[llength $buffers] > 0} {
+      set names {}
+      foreach buffer $buffers {
+        lappend names [$buffer getName]
+      }
+      lappend regroup_report [format "%-60s %3d loads to %s" $name [llength $group] [join $names " and "]]
+      incr index
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Early clock of the profile select's launch registers
+# ----------------------------------------------------------------------------
+
+# Run R3 missed setup by 24.9 ps at SS on the profile select, from the
+# forwarding stage's one-hot window select through the profile multiplexer
+# into the policer's S3 rate and elapsed-time registers, with 59 ps of setup
+# slack into the select registers themselves. Their clock pins move to a new
+# buffer fed two levels up the tree, one buffer earlier than their leaves.
+set early_report {}
+set index 0
+foreach pattern $early_clock_registers {
+  set by_net [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      dict lappend by_net [[$clock_pin getNet] getName] $clock_pin
+    }
+  }
+  if {[dict size $by_net] == 0} {
+    utl::error FLW 43 "No register matches the early clock pattern $pattern."
+  }
+  dict for {name pins} $by_net {
+    set buffer [lindex [regroup_clock_loads [$block findNet $name] $pins $regroup_buffer clkbuf_early_$index 2] end]
+    if {$buffer eq ""} {
+      utl::error FLW 44 "Leaf net $name of $pattern has fewer than two buffer levels above it."
+    }
+    lappend early_report [format "%-60s %3d registers of %s to %s" $name [llength $pins] $pattern [$buffer getName]]
+    incr index
+  }
+}
+
+global_connect
+detailed_placement
+check_placement
+
+
 # The tree's cells stay where they are legalized now. Hold buffers crowd the
 # pass-through columns, and later legalization moved leaf buffers there far
 # enough to add 150 ps to their branches.
@@ -225,6 +353,16 @@ estimate_parasitics -placement
 set report [open $build_dir/reports/6_cts.rpt w]
 puts $report "register clock pins moved from branch to leaf nets  $moved_sinks"
 puts $report "clock tree cells fixed in place                     [llength $clock_cells]"
+puts $report ""
+puts $report "Far loads moved to new buffers"
+foreach line $regroup_report {
+  puts $report "  $line"
+}
+puts $report ""
+puts $report "Registers clocked one buffer early"
+foreach line $early_report {
+  puts $report "  $line"
+}
 puts $report ""
 puts $report "SRAM clock pins"
 foreach line $sram_report {

@@ -11,10 +11,16 @@ source flow/backend_util.tcl
 # ----------------------------------------------------------------------------
 
 set sdc_func       [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/sav_func.sdc"}]
+set sdc_shift      [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "constraints/sav_shift.sdc"}]
 set route_threads  [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 
-set hold_margin    10
-set slew_margin    30
+# Margins over the global-route estimates. Run R3 lost 16 ps of setup at
+# SS and 15 ps of hold at FF, on short scan-input paths, from the repaired
+# global route to the extracted layout, and nets at up to 366 ps of slew
+# (the limit is 320) had been repaired with a margin of 30 %.
+set setup_margin   15
+set hold_margin    25
+set slew_margin    40
 set slvt_ceiling   0.25
 
 file mkdir $build_dir/reports
@@ -32,6 +38,32 @@ proc read_constraints {} {
   set ::clock_tree_built 1
   read_sdc $sdc_func
   unset_case_analysis [get_ports $scan_enable_port]
+}
+
+# The other mode's constraints on a cleared timer, since constraints read on
+# top of another mode's keep that mode's exceptions; the sign-off procedure
+# that the constraints source refuses to set a referenced input delay again
+# unless its record is emptied with the timer
+proc read_mode {sdc} {
+  global scan_enable_port
+  sta::clear_sta
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+  estimate_parasitics -global_routing
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+
+# Electrical repair with test_mode's case lifted, since repair leaves a net
+# that the case holds alone: run R3 left the test_mode net to the scan gates
+# at up to 360 ps of slew
+proc repair_electrical {margin} {
+  global test_mode_port
+  unset_case_analysis [get_ports $test_mode_port]
+  repair_design -slew_margin $margin -cap_margin $margin -verbose
+  set_case_analysis 0 [get_ports $test_mode_port]
 }
 
 read_constraints
@@ -74,13 +106,13 @@ read_constraints
 set grt_timing [timing_summary "Global route, before repair"]
 set_slvt_allowed 1
 
-repair_design -verbose
+repair_electrical 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set_hold_cells_allowed 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
 set_hold_cells_allowed 0
@@ -88,12 +120,26 @@ set_hold_cells_allowed 0
 # The delay cells drive weakly, and one that lands at the driver of a long
 # net reached 465 ps of slew once routed (the limit is 320). The margin
 # covers the step from global-route estimates to extraction.
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+repair_electrical $slew_margin
 
 # The slew repair speeds up some short paths again (hold -26 ps at FF once
 # routed). A last hold pass uses plain buffers, which drive their wires.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
+
+# Shift mode holds scan_en at 1 and times the reset ports as data, so its
+# hold and removal checks at FF differ from the functional mode's (run R3:
+# removal -14.4 ps at the reset synchronizers). OpenROAD's hold repair
+# counts removal checks too; delay cells fix them with fewer cells.
+read_mode $sdc_shift
+set_hold_cells_allowed 1
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
+set_hold_cells_allowed 0
+read_mode $sdc_func
+set shift_note [timing_summary "Functional mode after the shift-mode hold repair"]
+
+# Slew of the nets that the hold passes built, then the placement
 global_route -start_incremental
+repair_electrical $slew_margin
 detailed_placement
 set overflow [route_globally -end_incremental -congestion_report_file $build_dir/reports/7_congestion_timing.rpt]
 lappend overflow_report "overflow after repair        $overflow"
@@ -170,6 +216,7 @@ puts $report "unrouted nets                $unrouted"
 puts $report "antennas                     $antenna_note"
 puts $report ""
 puts $report $grt_timing
+puts $report $shift_note
 puts $report $repaired_timing
 puts $report [timing_summary "Routed, extracted"]
 puts $report ""

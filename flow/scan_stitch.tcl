@@ -308,6 +308,20 @@ foreach entry $chains {
     $scan_in connect $net
   }
 
+  # The chain's head takes its scan input through a gate that test_mode
+  # opens, as the end reaches its scan output. In functional operation the
+  # first flop's SI then sees a constant 0, so the scan input is no port
+  # path of the functional mode and its head no port register there.
+  set gate     [odb::dbInst_create $block $scan_gate_master scan_in_gate_$index]
+  set gate_net [odb::dbNet_create $block "scan_in_gated_$index"]
+  [$gate findITerm $scan_gate_data] connect $net
+  [$gate findITerm $scan_gate_enable] connect $test_mode_net
+  [$gate findITerm $scan_gate_output] connect $gate_net
+  lassign [[lindex $chain 0] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set net $gate_net
+
   foreach inst $chain {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {

@@ -76,7 +76,7 @@ set scan_in_port         scan_in
 set scan_out_port        scan_out
 set scan_clock_ports     {clk ring_clk}
 set test_mode_port       test_mode
-# Gate of each scan output: Y = A and B, with B on test_mode
+# Gate of each scan input and scan output: Y = A and B, with B on test_mode
 set scan_out_gate_cell   AND2x2_ASAP7_75t_R
 set scan_gate_data       A
 set scan_gate_enable     B

@@ -108,7 +108,7 @@ proc scan_successors {net} {
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
         lappend found [list flop $inst]
       } elseif {[[$inst getMaster] getName] eq $scan_out_gate_cell && [[$iterm getMTerm] getName] eq $scan_gate_data} {
-        # A scan output gate passes the chain only with its enable on
+        # A scan input or output gate passes the chain only with its enable on
         # test_mode; a gate of the logic or one enabled otherwise ends it
         set enable [[$inst findITerm $scan_gate_enable] getNet]
         set output [[$inst findITerm $scan_gate_output] getNet]
