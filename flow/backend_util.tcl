@@ -265,7 +265,8 @@ proc clock_buffer_input {inst} {
 
 # Loads of a clock net farther than its reach from the driver, in groups
 # whose members lie within the group radius of the group's first (farthest)
-# member. A net that reaches a register or clock gate is a leaf net, any
+# member. Only the tree builder's nets (clknet_*, driven by a clkbuf_*
+# buffer) are judged. A net that reaches a register or clock gate is a leaf net, any
 # other a branch net. Returns {net leaf {group ...}} entries; each group is
 # a list of instance pins.
 proc far_clock_loads {block leaf_reach branch_reach leaf_radius branch_radius} {
@@ -275,8 +276,12 @@ proc far_clock_loads {block leaf_reach branch_reach leaf_radius branch_radius} {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
       continue
     }
+    if {![string match clknet_* [$net getName]]} {
+      continue
+    }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [clock_buffer_input [$driver getInst]] eq "NULL"} {
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] \
+          || [clock_buffer_input [$driver getInst]] eq "NULL"} {
       continue
     }
     lassign [iterm_center $driver] dx dy
@@ -333,8 +338,10 @@ proc far_clock_loads {block leaf_reach branch_reach leaf_radius branch_radius} {
 # a second new buffer beside the driver feeds the first, so that the group's
 # long wire has a driver and a load of its own; with levels one more than
 # the buffers added, the loads pass as many buffers as before. Returns the
-# new buffers, the one at the group last, or nothing where the tree has
-# fewer buffer levels.
+# new buffers, the one at the group last, or nothing where the tree builder's
+# own buffers (clkbuf_*) give fewer levels: above them stand the port buffer,
+# the repair's wire buffers and the tree builder's delay chains, which
+# balance whole subtrees.
 proc regroup_clock_loads {net group buffer_cell name levels {repeat 0}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
@@ -342,7 +349,7 @@ proc regroup_clock_loads {net group buffer_cell name levels {repeat 0}} {
   set driver [[$net getFirstOutput] getInst]
   for {set level 0} {$level < $levels} {incr level} {
     set output [$source getFirstOutput]
-    if {$output eq "NULL"} {
+    if {$output eq "NULL" || ![string match clkbuf_* [[$output getInst] getName]]} {
       return {}
     }
     set source [clock_buffer_input [$output getInst]]

@@ -201,15 +201,21 @@ check_placement
 # tree. Run R3 extracted such nets at up to 379 ps of slew at the slow
 # corner, and clocked the pass-through output stage 100 ps after the other
 # port registers. Each group of loads beyond the reach moves to a new buffer
-# at the group's centre. On a leaf net it
-# is fed from the net above, beside the leaf buffer in the tree. On a branch
-# net a second new buffer beside the driver feeds it, so the group's long
-# wire has a driver and one load of its own, and the pair is fed two levels
-# up, so the loads pass as many buffers as before. (New branch buffers at
-# the groups fed from the net above moved every long wire onto the nets
-# above, and the latency estimate of the window rows rose from 569 to
-# 710 ps at SS; fed from the driver's place, the group's wire kept 280 ps of
-# slew in the estimate.)
+# at the group's centre. On a leaf net it is fed from the net above, beside
+# the leaf buffer in the tree, so its registers pass as many buffers as
+# before. On a branch net a second new buffer beside the driver, fed from
+# the same net as the driver, feeds it, so that the group's long wire has a
+# driver and one load of its own; that group passes one buffer more.
+# Two variants were tried on placement run P6 and dropped. New branch
+# buffers at the groups, fed from the net above, moved every long wire onto
+# the nets above, and the latency estimate of the window rows rose from 569
+# to 710 ps at SS. The pair fed two levels up, to keep the depth, lengthened
+# the nets two levels up: the compare stage's registers were clocked 45 ps
+# later, and a group moved off the port repair buffer's net skipped the delay
+# chain that balances the two top subtrees. Routed (run R4), hold repair
+# then put 375 ps of delay cells on the compare stage's worst setup path,
+# and setup ended at -415 ps. Only the tree builder's own nets and buffers
+# (clknet_*, clkbuf_*) take part.
 set regroup_report {}
 set index 0
 foreach entry [far_clock_loads $block $leaf_reach $branch_reach $leaf_radius $branch_radius] {
@@ -251,10 +257,7 @@ foreach entry [far_clock_loads $block $leaf_reach $branch_reach $leaf_radius $br
     if {$leaf} {
       set buffers [regroup_clock_loads $net $group $regroup_buffer clkbuf_regroup_$index 1]
     } else {
-      set buffers [regroup_clock_loads $net $group $regroup_buffer clkbuf_regroup_$index 2 1]
-      if {[llength $buffers] == 0} {
-        set buffers [regroup_clock_loads $net $group $regroup_buffer clkbuf_regroup_$index 1 1]
-      }
+      set buffers [regroup_clock_loads $net $group $regroup_buffer clkbuf_regroup_$index 1 1]
     }
     if {[llength $buffers] > 0} {
       set names {}

@@ -126,11 +126,15 @@ repair_electrical $slew_margin
 # routed). A last hold pass uses plain buffers, which drive their wires.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
 
-# Shift mode holds scan_en at 1 and times the reset ports as data, so its
-# hold and removal checks at FF differ from the functional mode's (run R3:
-# removal -14.4 ps at the reset synchronizers). OpenROAD's hold repair
-# counts removal checks too; delay cells fix them with fewer cells.
+# Shift mode times the reset ports as data, so its removal checks at FF
+# differ from the functional mode's (run R3: removal -14.4 ps at the reset
+# synchronizers). OpenROAD's hold repair counts removal checks too; delay
+# cells fix them with fewer cells. Only those checks are repaired here: the
+# hold checks at the data pins are the functional pass's, which times the
+# shift paths with scan_en free, and this pass does not see the functional
+# mode's setup paths.
 read_mode $sdc_shift
+set_false_path -hold -to [all_registers -data_pins]
 set_hold_cells_allowed 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
 set_hold_cells_allowed 0
