@@ -11,7 +11,6 @@ source flow/backend_util.tcl
 # ----------------------------------------------------------------------------
 
 set sdc_func       [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/sav_func.sdc"}]
-set sdc_shift      [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "constraints/sav_shift.sdc"}]
 set route_threads  [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 
 # Margins over the global-route estimates. Run R3 lost 16 ps of setup at
@@ -37,22 +36,6 @@ proc read_constraints {} {
   global sdc_func scan_enable_port
   set ::clock_tree_built 1
   read_sdc $sdc_func
-  unset_case_analysis [get_ports $scan_enable_port]
-}
-
-# The other mode's constraints on a cleared timer, since constraints read on
-# top of another mode's keep that mode's exceptions; the sign-off procedure
-# that the constraints source refuses to set a referenced input delay again
-# unless its record is emptied with the timer
-proc read_mode {sdc} {
-  global scan_enable_port
-  sta::clear_sta
-  if {[info exists ::clock_arrival::referenced]} {
-    set ::clock_arrival::referenced {}
-  }
-  estimate_parasitics -global_routing
-  set ::clock_tree_built 1
-  read_sdc $sdc
   unset_case_analysis [get_ports $scan_enable_port]
 }
 
@@ -126,20 +109,11 @@ repair_electrical $slew_margin
 # routed). A last hold pass uses plain buffers, which drive their wires.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
 
-# Shift mode times the reset ports as data, so its removal checks at FF
-# differ from the functional mode's (run R3: removal -14.4 ps at the reset
-# synchronizers). OpenROAD's hold repair counts removal checks too; delay
-# cells fix them with fewer cells. Only those checks are repaired here: the
-# hold checks at the data pins are the functional pass's, which times the
-# shift paths with scan_en free, and this pass does not see the functional
-# mode's setup paths.
-read_mode $sdc_shift
-set_false_path -hold -to [all_registers -data_pins]
-set_hold_cells_allowed 1
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
-set_hold_cells_allowed 0
-read_mode $sdc_func
-set shift_note [timing_summary "Functional mode after the shift-mode hold repair"]
+# Removal in shift mode (run R3: -14.4 ps at the reset synchronizers) is
+# not repaired here. A pass on the shift constraints, read on a cleared
+# timer, crashed the next electrical repair (signal 11 in repair_design) in
+# run R5, and one that repaired every hold check in that mode put 375 ps of
+# delay cells on a functional setup path in run R4.
 
 # Slew of the nets that the hold passes built, then the placement
 global_route -start_incremental
@@ -220,7 +194,6 @@ puts $report "unrouted nets                $unrouted"
 puts $report "antennas                     $antenna_note"
 puts $report ""
 puts $report $grt_timing
-puts $report $shift_note
 puts $report $repaired_timing
 puts $report [timing_summary "Routed, extracted"]
 puts $report ""
