@@ -13,11 +13,12 @@ written. A second review of the plan and the requirements added the cases
 numbered SR. The table gives the fix now in the specification and the test or
 run that covers it. Every testbench run and model named below passes at the
 commit of the README's figures. The layout items were judged on the routed
-database of run R3 (back-end run record): DR-7 and DR-10 pass, DR-11 is
+databases of runs R3 and R6 (back-end run record): DR-7 and DR-10 pass, DR-11 is
 within 6 ps after placement and the policer's profile select is the worst
-routed path (-24.9 ps), DR-12 routed with no overflow, and SR-4's timing of
-the reset distribution passes in the functional mode, while removal at the
-reset synchronizers in shift mode misses by 14.4 ps.
+routed path (R3 -24.9 ps, R6 -42.3 ps), DR-12 routed with no overflow, and
+SR-4's timing of the reset distribution passes in the functional mode,
+while removal at the reset synchronizers in shift mode misses (R3 14.4 ps,
+R6 22.4 ps).
 
 2. Findings
 ===========
@@ -88,7 +89,7 @@ The findings of both reviews are listed in the following table.
      - Clock gates are instantiated in the RTL through ``sav_clock_gate``
        with the test enable on ``scan_en``.
      - Scan shift simulation through every chain on the final netlist
-       (own check ``scan_shift_sim``, passes on run R3).
+       (own check ``scan_shift_sim``, passes on runs R3 and R6).
    * - DR-8
      - A four-word profile load in consecutive ring slots finds the crossing
        busy for frames two to four, which are lost.
@@ -111,7 +112,7 @@ The findings of both reviews are listed in the following table.
        under each bump's footprint, sized at the worst lattice offset.
      - Sign-off IR analysis with a source at every strap crossing under
        each bump (``signoff/sav_power.toml``): 1.41% on VDD and 1.19% on
-       VSS at 50.3 mW on run R3.
+       VSS at 50.3 mW on run R3, 1.42% and 1.22% at 51.4 mW on run R6.
    * - DR-11
      - Elapsed subtract, multiply and token add in one cycle take about
        1,380 ps in RVT against about 1,023 ps available.
@@ -121,7 +122,7 @@ The findings of both reviews are listed in the following table.
      - Placed timing at SS on the policer paths (placement run record):
        -5.8 ps on the S4 refill and -1.9 ps on S5 after detailed placement
        (run P5). Routed, the profile select into S3 misses by 24.9 ps (run
-       R3, open).
+       R3) and 42.3 ps (run R6, open).
    * - DR-12
      - M5 and M7 are vertical, so the pass-through bus can cross the macro
        band only on M6, which it shares with the grid and the macro pins.
@@ -173,9 +174,9 @@ The findings of both reviews are listed in the following table.
        it is distributed, so assertion and release are both timed. The port
        gates stay on the asynchronous reset, and the minimum reset is
        lengthened.
-     - Timing of the reset distribution in every mode and corner (run R3:
-       functional mode passes; removal at the synchronizers in shift mode
-       misses by 14.4 ps, open); testbench reset runs.
+     - Timing of the reset distribution in every mode and corner (runs R3
+       and R6: functional mode passes; removal at the synchronizers in shift
+       mode misses by 14.4 and 22.4 ps, open); testbench reset runs.
 
 3. Findings of the models and the implementation
 ================================================

@@ -211,10 +211,10 @@ check_placement
 # the nets above, and the latency estimate of the window rows rose from 569
 # to 710 ps at SS. The pair fed two levels up, to keep the depth, lengthened
 # the nets two levels up: the compare stage's registers were clocked 45 ps
-# later, and a group moved off the port repair buffer's net skipped the delay
-# chain that balances the two top subtrees. Routed (run R4), hold repair
-# then put 375 ps of delay cells on the compare stage's worst setup path,
-# and setup ended at -415 ps. Only the tree builder's own nets and buffers
+# later, and a group moved off the clock port's repair buffer net hung the
+# tree's root buffer on the port through the new pair. Routed (run R4), hold
+# repair then put 375 ps of delay cells on the compare stage's worst setup
+# path, and setup ended at -415 ps. Only the tree builder's own nets and buffers
 # (clknet_*, clkbuf_*) take part.
 set regroup_report {}
 set index 0

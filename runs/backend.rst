@@ -30,6 +30,19 @@ placement of one placement run.
      - run P5
      - ``make views`` with the clock tree stage of commit a13c0b6, then
        ``signoff run`` whole; the ECO stage on its result
+   * - R4
+     - run P6 (commit 5e5ee74 placement stages, scan inputs gated)
+     - ``flow/cts.tcl`` and ``route.tcl`` of commit 5e5ee74 run by script;
+       stopped after routing
+   * - R5
+     - run P6
+     - ``flow/cts.tcl`` and ``route.tcl`` of commit 47c537d run by script;
+       stopped in routing (signal 11); ``make signoff`` in a clean clone
+       stopped at the same point
+   * - R6
+     - run P6, clock tree of R5
+     - ``flow/route.tcl`` of commit 33f459d with 12 threads, then
+       ``finish.tcl``, GDS and views by the commands of the make rules
 
 Stages ran with 4 threads, routing with 8, on a machine shared with other
 runs.
@@ -312,3 +325,218 @@ before its result can be signed off.
   repair recovered 7 ps of its 25 in estimate, which the full reroute lost.
 - Removal and hold in ``shift``: the ECO stage repairs them; the routing
   stage could do the same before detailed routing.
+
+5. Placement run P6 and run R4
+==============================
+
+5.1 Changes
+-----------
+
+Commit 5e5ee74 changed three stages after the diagnosis of run R3:
+
+- Scan stitch: each chain's head takes ``scan_in`` through an AND2 gate with
+  ``test_mode``, as the scan outputs do, so the 32 chain heads are no port
+  registers of the functional mode.
+- Clock tree stage: on the legalized tree, loads farther than 20 um from a
+  leaf buffer or 50 um from a branch buffer move to new buffers at their
+  group's centre; a leaf buffer whose registers are all far moves to them
+  (the ``ring_clk`` leaves west of a macro); the forwarding stage's
+  ``policer_window_q`` registers are clocked from a buffer one level above
+  their leaves (useful skew for the profile select, which had 59 ps of
+  setup slack into those registers in R3).
+- Routing stage: setup margin 15 ps, hold margin 25 ps and slew margin 40%
+  at global route, ``test_mode``'s case lifted for electrical repair, a
+  hold and removal pass in mode ``shift``, and an electrical pass after the
+  hold passes.
+
+5.2 Placement run P6
+--------------------
+
+The placement and detailed placement stages of commit 5e5ee74 (script
+runs into ``build/s4run``, 4 threads) gave the same figures as P5: setup
+-5.8 ps, TNS -33.4 ps at SS after detailed placement, worst path
+``u_policer.rates_s3_q[89]`` to ``u_policer.refill_s4_q[51]``, 53.3%
+utilization, 45,002 cells. The floorplan check and its planted-fault case
+passed on it (the check follows each chain from ``scan_in`` through its new
+gate). Placement took 1,073 s and detailed placement 758 s.
+
+5.3 Run R4
+----------
+
+The clock tree stage of commit 5e5ee74 moved 248 groups of far loads, each
+branch group to a pair of new buffers fed two levels up so that it kept its
+depth. Routing (5,156 s) ended with no overflow, no marker and no unrouted
+net, but with setup far off. The routing stage's own figures are given in
+the following table (ps).
+
++-----------------------------------------------+-----------+-----------+-----------+-----------+
+| Step                                          | Setup WNS | Setup TNS | Hold WNS  | Hold WNS  |
+|                                               | SS        | SS        | SS        | FF        |
++===============================================+===========+===========+===========+===========+
+| Global route, before repair                   | -185.0    | -12,129   | -88.4     | -106.6    |
++-----------------------------------------------+-----------+-----------+-----------+-----------+
+| After the hold passes of both modes           | -341.5    | -414      | +46.0     | +9.1      |
++-----------------------------------------------+-----------+-----------+-----------+-----------+
+| Global route, after repair                    | -391.8    | -542      | +48.1     | -7.7      |
++-----------------------------------------------+-----------+-----------+-----------+-----------+
+| Routed and extracted                          | -415.3    | -509      | +29.3     | -0.1      |
++-----------------------------------------------+-----------+-----------+-----------+-----------+
+
+The worst path ends at ``u_compare.reason_q[2]``, launched from the issue
+stage's gated clock, and carries three delay cells (``hold30076`` to
+``hold30078``, 375 ps at SS). The hold path into the same register starts
+at the forwarding stage's S3 registers, which the routed tree clocked
+120 ps before the compare register at FF. The clock tree stage's database
+(placement estimates, SS) against R3's showed the cause: the compare
+register's clock arrived 45 ps later (637 against 592 ps) and the
+forwarding stage's S3 clock gate 14 ps earlier (273 against 287 ps). Pairs
+fed two levels up had lengthened the nets there, and one group had moved
+off the net of the clock port's repair buffer, above the tree builder's own
+buffers, so that ``clkbuf_0_clk`` hung on the clock port through the new
+pair. The hold repair then traded the compare path's setup for hold. R4
+was not signed off.
+
+5.4 Fix
+-------
+
+Commit 47c537d feeds each far group of a branch net from a buffer beside
+the driver, on the driver's own input net, so the net above gains only a
+short wire and the group passes one buffer more; only the tree builder's
+nets and buffers (``clknet_*``, ``clkbuf_*``) take part. On placement P6
+the estimated arrivals at the clock gates of the forwarding, issue and
+policer stages and at ``u_compare.reason_q[2]`` came within 18 ps of R3's
+(287, 403, 433 and 610 ps at SS against 287, 404, 434 and 592), the
+estimated hold into that register was met, and the worst estimated slew
+of a clock net was 184 ps. The shift-mode pass of the routing stage now
+repairs only the removal checks (the hold checks at data pins are
+excluded in that pass), since it cannot see the functional setup paths.
+
+6. Run R5 and make signoff from a clean clone
+=============================================
+
+The clock tree stage of commit 47c537d (256 s) moved 242 groups of far
+loads and ended with setup -2.5 ps and hold +8.4 ps at FF in its own
+estimate (7,901 hold endpoints before repair). Its arrivals are those of
+section 5.4. The routing stage then repaired setup (+15.0 ps against its
+15 ps margin) and hold in the functional mode (5,378 endpoints), ran the
+shift-mode removal pass on the shift constraints read on a cleared timer,
+which found nothing to repair (RSZ-0033), and stopped in the electrical
+pass that followed:
+
+::
+
+  [INFO RSZ-0033] No hold violations found.
+  Signal 11 received
+   2# odb::dbITerm::getInst() const
+   3# sta::Network::isTopLevelPort(sta::Pin const*) const
+   4# sta::dbNetwork::findFlatDbNet(sta::Pin const*) const
+   5# rsz::RepairDesign::repairDriver(...)
+
+``make signoff THREADS=4 ROUTE_THREADS=4`` in a clean clone of the
+repository (commit 5e5ee74, then 47c537d from the clock tree stage on,
+since the stages before it had the same inputs) rebuilt the synthesized
+netlist and the detailed placement with the same content as the script
+runs (same netlist checksum, same placement figures), built the clock tree,
+and failed in routing at the same point (``route.tcl wrote no
+build/sav/7_route.odb``, make exit 2). The same pass had run without the
+exception on the data pins in R4. Commit 33f459d removes the shift-mode
+pass from the routing stage; removal in ``shift`` stays open.
+
+7. Run R6
+=========
+
+7.1 Flow figures
+----------------
+
+Run R6 took R5's clock tree database (commit 47c537d, placement P6) through
+the routing stage of commit 33f459d (3,960 s, 12 threads), the finish
+stage, the GDS and the views. Global routing had no overflow and the
+detailed router left no marker and no unrouted net. The routing stage's own
+figures are given in the following table (ps).
+
++----------------------------------+-----------+-----------+-----------+-----------+
+| Step                             | Setup WNS | Setup TNS | Hold WNS  | Hold WNS  |
+|                                  | SS        | SS        | SS        | FF        |
++==================================+===========+===========+===========+===========+
+| Global route, before repair      | -145.2    | -7,024    | -69.7     | -87.5     |
++----------------------------------+-----------+-----------+-----------+-----------+
+| Global route, after repair       | -31.8     | -191.4    | +40.7     | +21.1     |
++----------------------------------+-----------+-----------+-----------+-----------+
+| Routed and extracted             | -42.3     | -469.8    | +26.6     | +1.6      |
++----------------------------------+-----------+-----------+-----------+-----------+
+
+The repair at global route reached +15.0 ps of setup against its margin
+before the hold passes; the hold passes and the last electrical pass took
+it to -31.8 ps. Cells: 59,581 (20,575 buffers), cell area 9,515 um2,
+utilization 57.9%, SLVT 2.0%.
+
+7.2 Sign-off
+------------
+
+``signoff run signoff/sav.toml -D build=build/s4r6 -D stem=final -j 10
+--record`` ran whole; its figures are in ``runs/signoff.csv`` and its
+verdict and open checks are given in the README. The own checks of ``make
+signoff`` (``make signoff-<check> SAV_DIR=build/s4r6``) all passed. The port
+registers' clock insertion report (own script, SS, extracted) shows the
+effect of the scan input gates and of the regrouped tree:
+
++----------------------------------+---------------------+---------------------+
+| Figure (SS, ``func``)            | R3                  | R6                  |
++==================================+=====================+=====================+
+| ``clk`` port registers           | 1,607               | 1,582               |
++----------------------------------+---------------------+---------------------+
+| Their arrivals                   | 367 to 657 ps       | 428 to 586 ps       |
++----------------------------------+---------------------+---------------------+
+| Largest distance from the mean   | 132.6 ps            | 58.6 ps             |
++----------------------------------+---------------------+---------------------+
+| ``scan_in`` group                | 32 registers, to    | none                |
+|                                  | 657 ps              |                     |
++----------------------------------+---------------------+---------------------+
+| ``pt_out`` group, latest         | 599.8 ps            | 585.5 ps            |
++----------------------------------+---------------------+---------------------+
+| ``ring_clk`` skew                | 52.1 ps             | 7.3 ps              |
++----------------------------------+---------------------+---------------------+
+
+The worst setup path now starts at ``u_forward.policer_macro_q[1]``, a
+select register of the same profile select that the early clock did not
+cover (only ``policer_window_q`` is clocked early), and ends at
+``u_policer.rates_s3_q[8]``. The removal misses in ``shift`` are those of
+R3 (no pass repairs them since commit 33f459d). A new hold miss in
+``shift`` runs from ``scan_in[4]`` through its chain-head gate to
+``u_reg_xfer.response_data_q[21]/SI``: the functional constraints no longer
+reach it, so the flow's hold repair does not see it. The electrical misses
+are six data-net pins behind ``wire13075`` at SS (421 ps) and two leaf
+buffer inputs of one window row's clock at TT and FF (336 ps), against 49
+clock pins at up to 379 ps in R3.
+
+Excerpts of the sign-off reports (``timing/func/SS/setup.rpt`` and
+``timing/shift/FF/hold.rpt`` of the R6 sign-off run, times in ns):
+
+::
+
+  Startpoint: u_pipeline.u_forward.policer_macro_q[1]$_DFF_P_
+  Endpoint: u_pipeline.u_policer.rates_s3_q[8]$_DFF_P_
+    0.5934 ^ u_pipeline.u_forward.policer_macro_q[1]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+    1.5383 ^ u_pipeline.u_policer.rates_s3_q[8]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)
+    1.4960   data required time
+   -0.0423   slack (VIOLATED)
+
+  Startpoint: scan_in[4] (input port clocked by clk)
+  Endpoint: u_reg_xfer.response_data_q[21]$_DFFE_PP_
+    0.3197 v scan_in_gate_4/Y (AND2x2_ASAP7_75t_R)
+    0.3711   data required time
+   -0.0513   slack (VIOLATED)
+
+7.3 Next fixes
+--------------
+
+- Setup: clock every select register of the profile select early
+  (``policer_prior_q``, ``policer_evict_q``, ``policer_macro_q``), or move
+  the 16 profile registers beside the policer.
+- Shift-mode hold and removal: constrain ``scan_in`` in the flow's
+  constraints with ``test_mode`` free, and repair removal without clearing
+  the timer (the crash of R5).
+- Electrical: the net behind ``wire13075`` and the window row's gated
+  branch; the routing stage's slew estimate still misses long nets by up to
+  a third.
+

@@ -1,6 +1,6 @@
-======================
+=======================
 Benitoite-SAV run table
-======================
+=======================
 
 1. Runs
 ========
@@ -126,10 +126,56 @@ tool's lines, the diagnosis and the fix.
      - 0
      - 8,956
      - backend.rst, section 4
+   * - P6
+     - 778e917
+     - detailed placement
+     - 7
+     - -5.8
+     - -33.4
+     - -
+     - -
+     - -
+     - 6,881
+     - backend.rst, section 5.2
+   * - R4
+     - 778e917
+     - routed (failed)
+     - 7
+     - -415.3
+     - -509
+     - -0.1
+     - 0
+     - -
+     - 9,714
+     - backend.rst, section 5.3
+   * - R5
+     - 778e917
+     - routing (crashed)
+     - 7
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - backend.rst, section 6
+   * - R6
+     - 778e917
+     - routed, sign-off
+     - 7
+     - -42.3
+     - -470
+     - +1.6
+     - 0
+     - 0
+     - 9,515
+     - backend.rst, section 7
 
 Area is the macro and cell area reported by synthesis for S1, the
 standard-cell area at global placement, before scan stitching, for the P
 runs, and the sign-off cell area for the routed runs. For the routed runs
 the slack figures are sign-off's, the hold figure is the worst at FF, and
-DRC counts markers outside the kit's stock rules. The synthesis slack of
+DRC counts markers outside the kit's stock rules. R4 was not signed off:
+its figures are the routing stage's own (extracted, SS and FF) and its area
+the routing stage's cell area. The synthesis slack of
 S1 is an estimate with ideal clocks and no wires.
