@@ -952,3 +952,171 @@ proc split_clock_net {net far buffer_cell} {
   }
   return [list $names $target [clock_sink_arrival $far]]
 }
+
+# ----------------------------------------------------------------------------
+# Hold on a path's own branch
+# ----------------------------------------------------------------------------
+
+# The resizer's hold repair delays the endpoint's own input, which every
+# path into the register shares, and stops (RSZ-0064) where a setup path
+# through that input has no room. Run R10 left -35.5 ps at FF after global
+# route into u_compare.reason_q[2], which the clock tree clocks late for its
+# long setup paths: its short path from u_forward.prefix_s3_q[30] joins
+# them three gates before the register, and the extracted layout read
+# setup slack of +732 ps at the first gate's input and -55 ps at the
+# register. Here each endpoint still under the target takes delay cells,
+# one at a time, in front of an input pin of its worst hold path with setup
+# slack to spare, which only the paths through that pin share. A cell
+# that leaves that pin under the setup margin at the slow corner is taken
+# out again and the next smaller of cells tried; with none left the
+# endpoint is left. Returns report lines.
+proc repair_hold_on_branches {target setup_margin cells max_per_endpoint} {
+  set lines {}
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
+    set end [get_property $path endpoint]
+    if {![get_property $end is_port]} {
+      lappend ends [get_full_name $end]
+    }
+  }
+  set index 0
+  foreach end $ends {
+    set before ""
+    set added 0
+    set note "met"
+    while 1 {
+      set path  [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $end] -sort_by_slack] 0]
+      set slack [get_property $path slack]
+      if {$before eq ""} {
+        set before $slack
+      }
+      if {$slack >= $target} {
+        break
+      }
+      if {$added >= $max_per_endpoint} {
+        set note "left at $max_per_endpoint cells"
+        break
+      }
+      # The input nearest the endpoint with room for the whole delay at the
+      # slow corner (about twice that at FF) is shared by the most short
+      # paths: run R10's reason register is reached by many compare bits,
+      # which join at a gate with +133 ps of setup slack. Else the input
+      # with the most setup slack.
+      set need [expr {$setup_margin + 2.0 * ($target - $slack)}]
+      set best ""
+      set best_setup -1e30
+      set nearest ""
+      foreach point [lrange [get_property $path points] 1 end] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $setup]} {
+          continue
+        }
+        if {$setup >= $need} {
+          set nearest [get_full_name $pin]
+        }
+        if {$setup > $best_setup} {
+          set best_setup $setup
+          set best [get_full_name $pin]
+        }
+      }
+      if {$nearest ne ""} {
+        set best $nearest
+      }
+      if {$best eq "" || $best_setup < $setup_margin} {
+        set note [format "left: no input with %.0f ps of setup slack" $setup_margin]
+        break
+      }
+      # The largest delay cell first, then smaller ones while setup at the
+      # pin would fall under the margin
+      lassign [iterm_center [sta::sta_to_db_pin [get_pins $best]]] x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set placed ""
+      foreach cell $cells {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $best] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name holdbranch_$index -net_name holdbranch_net_$index]
+        incr index
+        set setup [get_property [get_pins $best] slack_max]
+        if {[string is double -strict $setup] && $setup < $setup_margin} {
+          remove_buffers $buffer
+          continue
+        }
+        set placed $cell
+        break
+      }
+      if {$placed eq ""} {
+        set note [format "left: a cell more would leave setup under %.0f ps at %s" $setup_margin $best]
+        break
+      }
+      incr added
+    }
+    set after [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $end] -sort_by_slack] 0] slack]
+    lappend lines [format "%-56s hold %6.1f to %6.1f ps at FF, %d cell(s), %s" $end $before $after $added $note]
+  }
+  return $lines
+}
+
+# ----------------------------------------------------------------------------
+# Long data nets
+# ----------------------------------------------------------------------------
+
+# The routed layout's extraction reads long nets on the lower layers at
+# several times their global-route estimate: run R10's net from the input
+# buffer input10578 (117 um routed, 6.2 kOhm and 41 fF extracted) reached
+# 429 ps at its load, and a BUFx10 over 105 um 337 ps, both repaired on the
+# estimate with a 40 % slew margin. Loads at least min_length um (Manhattan)
+# from their driver whose estimated slew at the slow corner is over
+# max_slew ps take a buffer half-way between the driver and their centre.
+# Returns report lines.
+proc buffer_long_nets {min_length max_slew cell} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set by_net [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $max_slew} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [iterm_center [$net getFirstOutput]] dx dy
+    lassign [iterm_center $iterm] px py
+    if {(abs($px - $dx) + abs($py - $dy)) < $min_length * $dbu} {
+      continue
+    }
+    dict lappend by_net [$net getName] [list $pin $slew $px $py $dx $dy]
+  }
+  set lines {}
+  set index 0
+  dict for {name loads} $by_net {
+    set far {}
+    set worst 0.0
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign $load pin slew px py dx dy
+      lappend far $pin
+      set worst [expr {max($worst, $slew)}]
+      set sx [expr {$sx + $px}]
+      set sy [expr {$sy + $py}]
+    }
+    set cx [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
+    set cy [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -load_pins $far -location [list $cx $cy] \
+      -buffer_name longnet_$index -net_name longnet_net_$index
+    incr index
+    lappend lines [format "%-40s %3d load(s) up to %.0f ps, buffer at (%.1f, %.1f)" $name [llength $far] $worst $cx $cy]
+  }
+  return $lines
+}

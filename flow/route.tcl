@@ -22,6 +22,23 @@ set hold_margin    25
 set slew_margin    40
 set slvt_ceiling   0.25
 
+# Hold misses that the resizer leaves (repair_hold_on_branches): endpoints
+# under this hold slack at FF on the repaired global route take delay cells
+# on their own branches, largest first, where setup keeps this margin at SS
+set branch_hold_target   10
+set branch_setup_margin  20
+set branch_hold_cells    {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set branch_cells_max     40
+
+# Long data nets (buffer_long_nets): loads this far from their driver (um)
+# with an estimated slew over this many ps at SS take a buffer half-way.
+# Run R10's extraction read its two nets over the limit at 2.2 and 2.5
+# times their slew on the estimate's layer values; 130 ps is the limit of
+# 320 ps over 2.5.
+set long_net_length      50
+set long_net_slew        130
+set long_net_buffer      BUFx4f_ASAP7_75t_L
+
 file mkdir $build_dir/reports
 
 read_db $build_dir/6_cts.odb
@@ -118,8 +135,11 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_s
 # repair_design) in run R5, and one that repaired every hold check in that
 # mode put 375 ps of delay cells on a functional setup path in run R4.
 
-# Slew of the nets that the hold passes built, then the placement
+# Slew of the nets that the hold passes built, then the placement. Hold
+# misses that the passes left, on paths whose endpoint has no setup room,
+# take delay cells on their own branches first.
 global_route -start_incremental
+set branch_report [repair_hold_on_branches $branch_hold_target $branch_setup_margin $branch_hold_cells $branch_cells_max]
 repair_electrical $slew_margin
 detailed_placement
 set overflow [route_globally -end_incremental -congestion_report_file $build_dir/reports/7_congestion_timing.rpt]
@@ -127,6 +147,19 @@ lappend overflow_report "overflow after repair        $overflow"
 if {$overflow != 0} {
   write_db $build_dir/7_route_failed.odb
   utl::error FLW 51 "Global routing after repair left an overflow of $overflow."
+}
+check_placement
+
+# Long nets judged on the final global route
+estimate_parasitics -global_routing
+global_route -start_incremental
+set long_report [buffer_long_nets $long_net_length $long_net_slew $long_net_buffer]
+detailed_placement
+set overflow [route_globally -end_incremental -congestion_report_file $build_dir/reports/7_congestion_long.rpt]
+lappend overflow_report "overflow after long nets     $overflow"
+if {$overflow != 0} {
+  write_db $build_dir/7_route_failed.odb
+  utl::error FLW 53 "Global routing after buffering long nets left an overflow of $overflow."
 }
 check_placement
 check_slvt_share $slvt_ceiling $build_dir/7_route_failed.odb
@@ -195,6 +228,15 @@ foreach line $overflow_report {
 puts $report "router DRC violations        $violations"
 puts $report "unrouted nets                $unrouted"
 puts $report "antennas                     $antenna_note"
+puts $report ""
+puts $report "Hold on own branches (under $branch_hold_target ps at FF): [llength $branch_report] endpoint(s)"
+foreach line $branch_report {
+  puts $report "  $line"
+}
+puts $report "Long nets buffered (loads over $long_net_length um away, over $long_net_slew ps estimated): [llength $long_report]"
+foreach line $long_report {
+  puts $report "  $line"
+}
 puts $report ""
 puts $report $grt_timing
 puts $report $repaired_timing
