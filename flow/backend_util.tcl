@@ -376,6 +376,83 @@ proc move_branch_drivers {block reach spread} {
   return $report
 }
 
+# Branch buffers of the register tree that stand apart from every one of
+# their loads. The clock tree stage hangs the port registers' early leaves
+# on the net two levels above their leaf, so that net can gain many loads
+# far from its driver: run R10 put 19 such buffers of the pass-through
+# output stage's south-east leaves, with the four level-5 buffers that
+# move_branch_drivers had moved there, on clknet_3_5_0_clk_regs, whose
+# driver stood 60 to 90 um north-west of all of them at the top of the
+# macro band. Extracted, that net took 104.7 ps at FF from its driver to
+# the level-5 buffers, and those leaves were clocked 57.4 ps after
+# sign-off's mean at FF (the limit is 55.6) and 34.9 ps at SS. The 23 loads'
+# pins were at the far end of the long wire. A buffer whose loads are all
+# clock buffers, every one more than `reach` um from it and all within
+# `spread` um of their centre, moves to that centre: the long wire then
+# carries one load, on the net above. Only the register tree's own nets
+# and buffers (clknet_*_clk_regs, clkbuf_*) take part. Returns report lines.
+proc move_lone_branch_drivers {block reach spread} {
+  set dbu    [$block getDbUnitsPerMicron]
+  set report {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || ![string match clknet_*_clk_regs [$net getName]]} {
+      continue
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match clkbuf_* [[$output getInst] getName]]} {
+      continue
+    }
+    set driver [$output getInst]
+    if {[clock_buffer_input $driver] eq "NULL"} {
+      continue
+    }
+    lassign [iterm_center $output] dx dy
+    set points {}
+    set apart 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set apart 0
+        break
+      }
+      lassign [iterm_center $iterm] x y
+      if {abs($x - $dx) + abs($y - $dy) <= $reach * $dbu} {
+        set apart 0
+        break
+      }
+      lappend points [list $x $y]
+    }
+    if {!$apart || [llength $points] < 2} {
+      continue
+    }
+    set cx 0
+    set cy 0
+    foreach point $points {
+      incr cx [lindex $point 0]
+      incr cy [lindex $point 1]
+    }
+    set cx [expr {$cx / [llength $points]}]
+    set cy [expr {$cy / [llength $points]}]
+    set far 0
+    foreach point $points {
+      set far [expr {max($far, abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy))}]
+    }
+    if {$far > $spread * $dbu} {
+      continue
+    }
+    lassign [$driver getLocation] old_x old_y
+    $driver setPlacementStatus PLACED
+    $driver setLocation $cx $cy
+    lappend report [format "%-44s %2d loads, %s moved %.1f um, from %.1f,%.1f to %.1f,%.1f" \
+      [$net getName] [llength $points] [$driver getName] \
+      [expr {double(abs($dx - $cx) + abs($dy - $cy)) / $dbu}] \
+      [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+  }
+  return $report
+}
+
 # Loads of a clock net farther than its reach from the driver, in groups
 # whose members lie within the group radius of the group's first (farthest)
 # member. Only the tree builder's nets (clknet_*, driven by a clkbuf_*

@@ -33,6 +33,11 @@ set cluster_reach   15
 set branch_move_reach  30
 set branch_move_spread 35
 
+# Reach and spread in um of a register-tree branch buffer that moves to its
+# loads where every one of them is beyond the reach (move_lone_branch_drivers)
+set lone_reach  50
+set lone_spread 35
+
 set leaf_reach      20
 set branch_reach    50
 set leaf_radius     12
@@ -410,6 +415,16 @@ global_connect
 detailed_placement
 check_placement
 
+# ----------------------------------------------------------------------------
+# Branch buffers apart from all their loads
+# ----------------------------------------------------------------------------
+
+# Judged after the early port leaves are hung on the tree, which gives the
+# nets two levels above them their loads (move_lone_branch_drivers)
+set lone_report [move_lone_branch_drivers $block $lone_reach $lone_spread]
+detailed_placement
+check_placement
+
 # The tree's cells stay where they are legalized now. Hold buffers crowd the
 # pass-through columns, and later legalization moved leaf buffers there far
 # enough to add 150 ps to their branches.
@@ -478,6 +493,11 @@ foreach line $late_report {
 puts $report ""
 puts $report "Port registers clocked one buffer early (leaves over $port_late ps after sign-off's mean, estimated)"
 foreach line $port_report {
+  puts $report "  $line"
+}
+puts $report ""
+puts $report "Branch buffers moved to loads that all lie beyond $lone_reach um"
+foreach line $lone_report {
   puts $report "  $line"
 }
 puts $report ""

@@ -4,8 +4,8 @@
 # ============================================================================
 
 # Not a check: it routes a clock tree stage's database globally, as the
-# routing stage does, and prints for each clock, at the slow corner with
-# global-route parasitics, sign-off's mean clock latency, the port
+# routing stage does, and prints for each clock, at the slow and the fast
+# corner with global-route parasitics, sign-off's mean clock latency, the port
 # registers' largest distances from it, and how many lie more than the
 # specification's 55.6 ps from it. It judges a clock tree before the
 # detailed route.
@@ -32,7 +32,8 @@ set limit 55.6
 # Offsets from sign-off's mean (port_register_offsets): each register's
 # latency midway between its early and late arrival, against the mean over
 # all of the clock's registers
-set clocks [port_register_offsets slow]
+foreach corner {slow fast} {
+set clocks [port_register_offsets $corner]
 if {[dict size $clocks] == 0} {
   puts "probe_grt_port_skew: no port register found"
   exit 1
@@ -57,8 +58,8 @@ dict for {clock entries} $clocks {
       incr over
     }
   }
-  puts [format "%s: %d port registers, sign-off mean %.1f ps, latest %+.1f ps (%s), earliest %+.1f ps (%s), %d over %.1f ps" \
-    $clock [llength $entries] [mean_clock_arrival $clock slow] $high $latest $low $earliest $over $limit]
+  puts [format "%s %s: %d port registers, sign-off mean %.1f ps, latest %+.1f ps (%s), earliest %+.1f ps (%s), %d over %.1f ps" \
+    $corner $clock [llength $entries] [mean_clock_arrival $clock $corner] $high $latest $low $earliest $over $limit]
 }
 
 # With LEAVES=N, the N latest and N earliest leaf nets of clk's port
@@ -87,6 +88,7 @@ if {[info exists ::env(LEAVES)] && [dict exists $clocks clk]} {
   set rows [lsort -real -decreasing -index 0 $rows]
   set count [llength $rows]
   foreach row [concat [lrange $rows 0 [expr {$::env(LEAVES) - 1}]] [lrange $rows end-[expr {$::env(LEAVES) - 1}] end]] {
-    puts [format "  %+6.1f %-28s %3d at %6.1f,%6.1f %-36s below %s" {*}$row]
+    puts [format "  %s %+6.1f %-28s %3d at %6.1f,%6.1f %-36s below %s" $corner {*}$row]
   }
+}
 }
