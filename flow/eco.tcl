@@ -4,10 +4,12 @@
 # ============================================================================
 
 # The ECO changes only the threshold flavour of cells: to the SLVT cell of
-# the same name on failing setup paths, on nets over the slew ceiling, on
-# the clock branches of late port registers and on the clock buffers of a
-# capture register's own leaf where a hold miss has no slower data-path
-# cell left, and one flavour slower on failing hold paths. ASAP7's three flavours of a cell share their outline
+# the same name on failing setup paths (hold delay cells one flavour
+# faster), on nets over the slew ceiling, on the clock branches of late
+# port registers and on the clock buffers of a capture register's own leaf
+# where a hold miss has no slower data-path cell left, one flavour slower
+# on failing hold paths, and single swaps that raise a hold miss left
+# after that. ASAP7's three flavours of a cell share their outline
 # and pin shapes, so the routed wires, the fill and the extracted parasitics
 # stay valid, and the result is judged on the same SPEF. ECOs that add cells
 # need an incremental detailed route; on this design the router did not
@@ -36,10 +38,12 @@ set route_spef     $build_dir/7_route.spef
 set signoff_corners {slow SS fast FF}
 
 # Setup and hold targets of the swaps in ps (the slack that they aim at on
-# each failing path), the rounds, and the SLVT ceiling of the specification
+# each failing path), the rounds, and the SLVT ceiling of the specification.
+# Run R11 reached +2.7 ps of setup at SS after 8 rounds, its last rounds
+# taking one endpoint a few ps each.
 set setup_target   5
 set hold_target    1
-set swap_rounds    8
+set swap_rounds    12
 set slvt_ceiling   0.25
 
 # Slew in ps above which a net's driver swaps: 20 ps inside the kit's
@@ -395,6 +399,28 @@ puts $report "input pins over 320 ps at SS: $over_limit_before before, [llength 
 # Setup
 # ----------------------------------------------------------------------------
 
+# The routing stage's hold delay cells (HB*xp67) are kept out of the SLVT
+# swap, which would take most of their delay away; on a failing setup path
+# one of them takes the next faster flavour only (RVT to LVT, LVT to
+# SLVT). Run R11's worst setup path after the ECO's other swaps, -0.7 ps at
+# SS from the update port's input upd_data[165], ran through three HB4xp67
+# of about 110 ps each at SS. The hold check of the path stays judged by
+# the undo below.
+proc faster_hold_cell_twin {inst} {
+  global db
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(HB[0-9]xp67)_ASAP7_75t_(R|L)$} $name -> base flavour]} {
+    return NULL
+  }
+  set faster [expr {$flavour eq "R" ? "L" : "SL"}]
+  set twin [$db findMaster ${base}_ASAP7_75t_$faster]
+  if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth] \
+        || [$twin getHeight] != [[$inst getMaster] getHeight]} {
+    return NULL
+  }
+  return $twin
+}
+
 # One round swaps every candidate cell on the worst path to each failing
 # endpoint. Swaps on a path whose hold check then fails are undone.
 set swapped [dict create]
@@ -423,6 +449,9 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
       continue
     }
     set twin [slvt_twin $inst]
+    if {$twin eq "NULL"} {
+      set twin [faster_hold_cell_twin $inst]
+    }
     if {$twin eq "NULL"} {
       continue
     }
@@ -660,6 +689,132 @@ foreach net_name $leaves {
 }
 puts $report [format "clock buffers swapped for hold %d (%d leaves undone); hold WNS %.1f ps, setup WNS %.1f ps" \
   $capture_swaps $capture_undone [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
+
+# ----------------------------------------------------------------------------
+# Hold by single swaps
+# ----------------------------------------------------------------------------
+
+# A hold miss left after the steps above tries single swaps, one at a time,
+# and keeps each that raises the worst hold slack while setup keeps its
+# floor: a slower flavour of the launch register or a gate of the path, any
+# other flavour of the capture register (its hold time and clock-to-output
+# delay differ by flavour), and a slower flavour of the clock buffers that
+# clock nothing but the launch register's leaf. Run R11 left -1.1 ps at FF
+# from u_issue.session_s2_q[42] straight into the scan input of a window
+# row, with no gate between and the capture leaf's own buffer already SLVT.
+proc flavour_twins {inst} {
+  global db
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base flavour]} {
+    return {}
+  }
+  set twins {}
+  foreach other {R L SL} {
+    if {$other eq $flavour} {
+      continue
+    }
+    set twin [$db findMaster ${base}_ASAP7_75t_$other]
+    if {$twin ne "NULL" && [$twin getWidth] == [[$inst getMaster] getWidth]
+        && [$twin getHeight] == [[$inst getMaster] getHeight]} {
+      lappend twins $twin
+    }
+  }
+  return $twins
+}
+proc exclusive_clock_chain {net} {
+  set sinks [lsort [register_sinks $net]]
+  set chain {}
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [lsort [register_sinks $net]] ne $sinks} {
+      break
+    }
+    lappend chain $inst
+    set net [clock_buffer_input $inst]
+  }
+  return $chain
+}
+set single_kept 0
+set single_tried 0
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+  set hold_now [expr {1e12 * [sta::worst_slack_cmd min]}]
+  if {$hold_now >= 0} {
+    break
+  }
+  set path [lindex [find_timing_paths -path_delay min -scenes fast -group_path_count 1 \
+                      -endpoint_path_count 1 -sort_by_slack] 0]
+  # Candidates, read before any swap: {instance, list of masters to try}
+  set candidates {}
+  set points [get_property $path points]
+  set end_pin [get_property $path endpoint]
+  foreach point $points {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[dict exists $clock_cell_names [$inst getName]]} {
+      continue
+    }
+    set twin [slower_twin $inst]
+    if {$twin ne "NULL"} {
+      lappend candidates [list [$inst getName] [list $twin]]
+    }
+    if {[[$inst getMaster] isSequential]} {
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        foreach buffer [exclusive_clock_chain [$clock_pin getNet]] {
+          set twin [slower_twin $buffer]
+          if {$twin ne "NULL"} {
+            lappend candidates [list [$buffer getName] [list $twin]]
+          }
+        }
+      }
+    }
+  }
+  if {![get_property $end_pin is_port]} {
+    set capture [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+    lappend candidates [list [$capture getName] [flavour_twins $capture]]
+  }
+  set setup_floor [expr {min($setup_target, 1e12 * [sta::worst_slack_cmd max])}]
+  set kept 0
+  foreach candidate $candidates {
+    lassign $candidate name twins
+    set inst [$block findInst $name]
+    set original [$inst getMaster]
+    set best_hold $hold_now
+    set best NULL
+    foreach twin $twins {
+      incr single_tried
+      $inst swapMaster $twin
+      set hold_try  [expr {1e12 * [sta::worst_slack_cmd min]}]
+      set setup_try [expr {1e12 * [sta::worst_slack_cmd max]}]
+      if {$hold_try > $best_hold + 0.05 && $setup_try >= $setup_floor} {
+        set best_hold $hold_try
+        set best $twin
+      }
+    }
+    if {$best eq "NULL"} {
+      $inst swapMaster $original
+      continue
+    }
+    $inst swapMaster $original
+    swapMaster_logged $inst $best
+    puts $report [format "single swap %-48s %s to %s: hold WNS %.1f to %.1f ps" \
+      $name [$original getName] [$best getName] $hold_now $best_hold]
+    set hold_now $best_hold
+    incr single_kept
+    set kept 1
+    if {$hold_now >= 0} {
+      break
+    }
+  }
+  if {!$kept} {
+    break
+  }
+}
+puts $report [format "single swaps for hold         %d kept of %d tried; hold WNS %.1f ps, setup WNS %.1f ps" \
+  $single_kept $single_tried [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
 
 puts $report "cells swapped on setup paths  [dict size $swapped]"
 puts $report "cells swapped in all         [dict size $all_swaps]"
