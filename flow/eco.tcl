@@ -61,6 +61,9 @@ set port_late      40
 # On run R10 rounds 5 and 6 took the largest distance from 57.4 to 56.3 ps,
 # and no buffer was left for a seventh.
 set port_rounds    8
+
+# Sign-off's limit on the port registers' distance from the mean, less 1 ps
+set port_skew_limit 54.6
 set port_early     35
 
 file mkdir $build_dir/reports
@@ -694,14 +697,18 @@ puts $report [format "clock buffers swapped for hold %d (%d leaves undone); hold
 # Hold by single swaps
 # ----------------------------------------------------------------------------
 
-# A hold miss left after the steps above tries single swaps, one at a time,
-# and keeps each that raises the worst hold slack while setup keeps its
-# floor: a slower flavour of the launch register or a gate of the path, any
+# A hold slack under the hold target left after the steps above tries
+# single swaps, one at a time, and keeps each that raises the worst hold
+# slack while setup keeps its floor: a slower flavour of the launch register or a gate of the path, any
 # other flavour of the capture register (its hold time and clock-to-output
-# delay differ by flavour), and a slower flavour of the clock buffers that
-# clock nothing but the launch register's leaf. Run R11 left -1.1 ps at FF
-# from u_issue.session_s2_q[42] straight into the scan input of a window
-# row, with no gate between and the capture leaf's own buffer already SLVT.
+# delay differ by flavour), a slower flavour of the clock buffers that
+# clock nothing but the launch register's leaf, and the SLVT flavour of the
+# capture register's clock buffers and gates up to eight levels, shared ones
+# included, where the port registers stay within port_skew_limit. Run R11 left -1.1
+# ps at FF from u_issue.session_s2_q[42] straight into the scan input of a
+# window row, with no gate between and the capture leaf's own buffer
+# already SLVT; run R11c left -9.6 ps into window rows whose leaves hang
+# behind a regrouped pair with 86 ps of wire at FF.
 proc flavour_twins {inst} {
   global db
   set name [[$inst getMaster] getName]
@@ -738,7 +745,7 @@ set single_kept 0
 set single_tried 0
 for {set round 1} {$round <= $swap_rounds} {incr round} {
   set hold_now [expr {1e12 * [sta::worst_slack_cmd min]}]
-  if {$hold_now >= 0} {
+  if {$hold_now >= $hold_target} {
     break
   }
   set path [lindex [find_timing_paths -path_delay min -scenes fast -group_path_count 1 \
@@ -766,7 +773,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
         foreach buffer [exclusive_clock_chain [$clock_pin getNet]] {
           set twin [slower_twin $buffer]
           if {$twin ne "NULL"} {
-            lappend candidates [list [$buffer getName] [list $twin]]
+            lappend candidates [list [$buffer getName] [list $twin] 0]
           }
         }
       }
@@ -774,12 +781,35 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
   }
   if {![get_property $end_pin is_port]} {
     set capture [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
-    lappend candidates [list [$capture getName] [flavour_twins $capture]]
+    lappend candidates [list [$capture getName] [flavour_twins $capture] 0]
+    # The capture register's clock buffers and clock gates up to eight
+    # levels, shared ones too, as SLVT; these move other registers'
+    # clocks, so a swap stands only where the port registers' largest
+    # distance from sign-off's mean stays within port_skew_limit
+    set clock_pin [$capture findITerm CLK]
+    set net [expr {$clock_pin eq "NULL" ? "NULL" : [$clock_pin getNet]}]
+    for {set level 0} {$level < 8 && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {incr level} {
+      set buffer [[$net getFirstOutput] getInst]
+      set master_name [[$buffer getMaster] getName]
+      if {![string match BUF* $master_name] && ![string match ICG* $master_name]} {
+        break
+      }
+      set twin [slvt_twin $buffer]
+      if {$twin ne "NULL"} {
+        lappend candidates [list [$buffer getName] [list $twin] 1]
+      }
+      if {[string match ICG* $master_name]} {
+        set clock_in [$buffer findITerm CLK]
+        set net [expr {$clock_in eq "NULL" ? "NULL" : [$clock_in getNet]}]
+      } else {
+        set net [clock_buffer_input $buffer]
+      }
+    }
   }
   set setup_floor [expr {min($setup_target, 1e12 * [sta::worst_slack_cmd max])}]
   set kept 0
   foreach candidate $candidates {
-    lassign $candidate name twins
+    lassign $candidate name twins shared
     set inst [$block findInst $name]
     set original [$inst getMaster]
     set best_hold $hold_now
@@ -790,6 +820,14 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
       set hold_try  [expr {1e12 * [sta::worst_slack_cmd min]}]
       set setup_try [expr {1e12 * [sta::worst_slack_cmd max]}]
       if {$hold_try > $best_hold + 0.05 && $setup_try >= $setup_floor} {
+        if {$shared} {
+          read_sdc $sdc_func
+          set distance [largest_port_distance]
+          read_flow_constraints $sdc_func
+          if {$distance > $port_skew_limit} {
+            continue
+          }
+        }
         set best_hold $hold_try
         set best $twin
       }
@@ -805,7 +843,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
     set hold_now $best_hold
     incr single_kept
     set kept 1
-    if {$hold_now >= 0} {
+    if {$hold_now >= $hold_target} {
       break
     }
   }
