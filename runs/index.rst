@@ -302,14 +302,70 @@ tool's lines, the diagnosis and the fix.
      - 0
      - 9,621
      - backend.rst, section 12
+   * - R11
+     - 778e917
+     - routed
+     - 7
+     - -79.6
+     - -135
+     - -3.4
+     - 0
+     - 0
+     - 9,722
+     - backend.rst, section 13
+   * - E11
+     - 778e917
+     - ECO on R11, sign-off
+     - 7
+     - -2.7
+     - -5
+     - -1.1
+     - 0
+     - 0
+     - 9,722
+     - backend.rst, section 13
+   * - E11b
+     - 778e917
+     - ECO on R11, sign-off
+     - 7
+     - +3.5
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 9,722
+     - backend.rst, section 13
+   * - R11c
+     - 778e917
+     - routed
+     - 7
+     - -68.2
+     - -256
+     - -14.0
+     - 0
+     - 0
+     - 9,667
+     - backend.rst, section 13
+   * - E11c
+     - 778e917
+     - ECO on R11c, sign-off
+     - 7
+     - +11.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 9,667
+     - backend.rst, section 13
 
 Area is the macro and cell area reported by synthesis for S1, the
 standard-cell area at global placement, before scan stitching, for the P
 runs, and the sign-off cell area for the routed runs. For the routed runs
 the slack figures are sign-off's, the hold figure is the worst at FF, and
-DRC counts markers outside the kit's stock rules. R4, R8b, R8, R9 and R10
-were not signed off themselves: their figures are the routing stage's own
-(extracted, SS and FF) and their area the routing stage's cell area; R8
-is signed off through its ECOs E8 and E8b, R9 through E9 and E9b, R10
-through E10. The E and C rows give sign-off's slack. The synthesis slack of
-S1 is an estimate with ideal clocks and no wires.
+DRC counts markers outside the kit's stock rules. R4, R8b, R8, R9, R10,
+R11 and R11c were not signed off themselves: their figures are the routing
+stage's own (extracted, SS and FF) and their area the routing stage's cell
+area; R8 is signed off through its ECOs E8 and E8b, R9 through E9 and E9b,
+R10 through E10, R11 through E11 and E11b, R11c through E11c. The E and C
+rows give sign-off's slack. The synthesis slack of S1 is an estimate with
+ideal clocks and no wires.

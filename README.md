@@ -11,54 +11,55 @@ ring. The packet buffer's 544-bit egress bus crosses the block through two
 pipeline stages. The block is built flat in ASAP7 on a seven-metal stack
 (M1 to M7) with six SRAM macros.
 
-![Routed block of run R8 after its ECO E8b: macro band in the south with three mirrored pairs, M6 and M7 supply mesh over the whole core](runs/sav_layout.png)
+![Routed block of run R11c after its ECO E11c: macro band in the south with three mirrored pairs, M6 and M7 supply mesh over the whole core](runs/sav_layout.png)
 
-The picture shows the GDS of run R8 after its ECO E8b (RTL commit 778e917,
-placement run P6, clock tree and routing stages of commit 02cc8f1, ECO
-stage of commit b2b15ae), drawn from M2 to M7 by
-`flow/layout_image.py`: the supply mesh of M6 and M7 straps covers the
+The picture shows the GDS of run R11c after its ECO E11c (RTL commit
+778e917, placement run P6, clock tree stage of commit c83d87f, routing
+stage of commit ede21cb, ECO stage of commit d3974a0), drawn from M2 to M7
+by `flow/layout_image.py`: the supply mesh of M6 and M7 straps covers the
 core, the six macros sit in the south band.
 
 ## Targets and measured results
 
-The figures below come from the whole sign-off run of E8b
-(`signoff run signoff/sav.toml -D build=... -D stem=eco_final -j 8 --record`,
-figures in `runs/signoff.csv`): run R8 (RTL commit 778e917, placement P6,
-clock tree and routing stages of commit 02cc8f1) with the threshold-swap
-ECO of `flow/eco.tcl` of commit b2b15ae (`runs/backend.rst`, section 11),
-unless the source says otherwise. The verdict was SIGNOFF OPEN: 26 checks
-passed, clocks and electrical are open. E8's figures (the same routed
-database with the ECO of commit 2841321, section 9) are given where they
-differ.
+The figures below come from the whole sign-off run of E11c
+(`signoff run signoff/sav.toml -D build=... -D stem=eco_final -j 10 --record`,
+figures in `runs/signoff.csv`): run R11c (RTL commit 778e917, placement P6,
+clock tree stage of commit c83d87f, routing stage of commit ede21cb) with
+the threshold-swap ECO of `flow/eco.tcl` of commit d3974a0
+(`runs/backend.rst`, section 13), unless the source says otherwise. The
+verdict was SIGNOFF OPEN: 27 checks passed, electrical is open. E8b's
+figures (the previous run of these figures, section 11) are given where
+they differ.
 
 | Target                                   | Required                 | Measured                                   | Source            |
 |------------------------------------------|--------------------------|--------------------------------------------|-------------------|
-| Core clock at SS, 5% OCV, 33 ps setup uncertainty | 900 MHz, slack >= 0 | +6.4 ps (met; E8 +6.1)                     | E8b sign-off      |
-| Hold at SS, TT and FF, `func`            | slack >= 0               | +18.2, +6.1, +1.0 ps (met)                 | E8b sign-off      |
-| Hold in `shift`                          | slack >= 0               | +18.2, +6.1, +1.0 ps (met)                 | E8b sign-off      |
-| Removal in `shift`                       | slack >= 0               | +82.9, +47.2, +30.1 ps (met)               | E8b sign-off      |
-| Setup in `shift`                         | slack >= 0               | +641.7 ps at SS (met)                      | E8b sign-off      |
-| Ring clock                               | 100 MHz                  | met in both modes at every corner          | E8b sign-off      |
+| Core clock at SS, 5% OCV, 33 ps setup uncertainty | 900 MHz, slack >= 0 | +11.9 ps (met; E8b +6.4)                   | E11c sign-off     |
+| Setup at TT and FF, `func`               | slack >= 0               | +178.0, +268.3 ps (met)                    | E11c sign-off     |
+| Hold at SS, TT and FF, `func`            | slack >= 0               | +23.1, +8.6, +1.6 ps (met)                 | E11c sign-off     |
+| Hold in `shift`                          | slack >= 0               | +23.1, +8.6, +1.6 ps (met)                 | E11c sign-off     |
+| Removal in `shift`                       | slack >= 0               | +82.1, +46.0, +29.0 ps (met)               | E11c sign-off     |
+| Setup in `shift`                         | slack >= 0               | +640.9 ps at SS (met)                      | E11c sign-off     |
+| Ring clock                               | 100 MHz                  | met in both modes at every corner          | E11c sign-off     |
 | Trial-netlist slack after placement      | within 5% (about -55 ps) | -5.8 ps                                    | runs P5, P6       |
-| Port registers' clock latency            | within 5% of the period of the mean of all the clock's registers | 50.2 ps at SS (met), 58.7 at TT, 66.0 at FF (not met; E8 69.0, 69.1, 71.3) | E8b sign-off |
-| Clock-pin slew at TT                     | at most 60 ps            | 33.4 ps (met)                              | E8b sign-off      |
-| Data and clock-tree slew                 | at most 320 ps           | 371 ps at one clock-buffer input and 334 ps at one data pin at SS (not met; E8 402 ps on 10 pins) | E8b sign-off |
-| Port budgets, derates and exceptions     | as locked                | sdc, constrained, exceptions pass          | E8b sign-off      |
+| Port registers' clock latency            | within 5% of the period of the mean of all the clock's registers | 32.1 ps at SS, 30.0 at TT, 30.0 at FF (met; E8b 50.2, 58.7, 66.0) | E11c sign-off |
+| Clock-pin slew at TT                     | at most 60 ps            | 32.1 ps (met)                              | E11c sign-off     |
+| Data and clock-tree slew                 | at most 320 ps           | 3 data pins over at SS, worst 359.5 ps (not met; E8b 2 pins, 371 ps) | E11c sign-off |
+| Port budgets, derates and exceptions     | as locked                | sdc, constrained, exceptions pass          | E11c sign-off     |
 | Verdict latency                          | at most 12 cycles        | 12 (worst over all 12 bench runs)          | bench             |
 | Pass-through latency                     | exactly 2 cycles         | 2                                          | bench             |
 | Check rate with updates waiting          | at least 421.8 Mpps      | 421.9 Mpps                                 | bench, workload   |
-| Rectangle, starting utilization          | 1.6:1, 48%               | 1.600, 48.0% (58.5% routed)                | run P6, E8b       |
+| Rectangle, starting utilization          | 1.6:1, 48%               | 1.600, 48.0% (58.7% routed)                | run P6, E11c      |
 | Pin edges, macro orientation, chains     | as planned               | floorplan check passed                     | run P6            |
-| Scan chains                              | 32, at most 500 flops    | 31 of 328 or 329 (clk), 1 of 140 (ring_clk); shift simulation passes on the final netlist | E8b, own check |
-| SLVT share                               | at most 25%              | 2.4% (ECO report; own check passes)        | E8b               |
-| Size                                     | about 50,000 cells       | 42,954 synthesized, 60,208 placed (no fill or taps) | E8b sign-off |
-| Power on the bench workload              | (grid sized for 45 mW)   | 52.0 mW                                    | E8b sign-off      |
-| Static IR drop per rail, bumps as sources | at most 2.5%            | 1.78% VDD, 1.19% VSS                       | E8b sign-off      |
-| DRC, LVS, routing                        | clean                    | pass (no marker outside the kit's stock rules; 0 shorts, 0 of 62,446 nets open) | E8b sign-off |
-| Gate-level simulation, equivalence, RTL comparison, crossings, structure | pass | pass                 | E8b sign-off      |
-| No shape above M7                        | none                     | own check passes on the GDS and the abstract | E8b             |
-| Mutants caught                           | 26 of 30, 14 of 20       | 29 of 30, 19 of 20                         | E8b sign-off      |
-| Coverage                                 | 90% lines and branches   | 100% lines, 98.6% branches                 | E8b sign-off      |
+| Scan chains                              | 32, at most 500 flops    | 31 of 328 or 329 (clk), 1 of 140 (ring_clk); shift simulation passes on the final netlist | E11c, own check |
+| SLVT share                               | at most 25%              | 2.4% (ECO report; own check passes)        | E11c              |
+| Size                                     | about 50,000 cells       | 42,954 synthesized, 60,895 placed (no fill or taps) | E11c sign-off |
+| Power on the bench workload              | (grid sized for 45 mW)   | 51.9 mW                                    | E11c sign-off     |
+| Static IR drop per rail, bumps as sources | at most 2.5%            | 1.68% VDD, 1.25% VSS                       | E11c sign-off     |
+| DRC, LVS, routing                        | clean                    | pass (no marker outside the kit's stock rules; 0 shorts, 0 of 63,133 nets open) | E11c sign-off |
+| Gate-level simulation, equivalence, RTL comparison, crossings, structure | pass | pass                 | E11c sign-off     |
+| No shape above M7                        | none                     | own check passes on the GDS and the abstract | E11c            |
+| Mutants caught                           | 26 of 30, 14 of 20       | 29 of 30, 19 of 20                         | E11c sign-off     |
+| Coverage                                 | 90% lines and branches   | 100% lines, 98.6% branches                 | E11c sign-off     |
 
 ## State
 
@@ -77,21 +78,26 @@ Closed at this commit:
   the abstract LEF, Liberty for each corner from constraints without
   driving cells, the final netlist, SPEF for each corner, SDC for each mode
   and the stack set-up script.
-- Timing in both modes at every corner (E8b): setup, hold, removal,
+- Timing in both modes at every corner (E11c): setup, hold, removal,
   recovery, pulse width. The flow's repairs run on constraints that add
   shift mode's hold and removal checks to the functional ones
   (`read_flow_constraints` in `flow/backend_util.tcl`); the ECO stage
   swaps threshold flavours only, so the routed wires and the SPEF stay
   valid.
-- Whole sign-off runs R3, R6, E8, E9, E9b, E8b and E10; E8b with 26 checks
-  passing, among them DRC, LVS, routing, grid, IR drop with the bumps as
-  sources, power, gate-level simulation, equivalence, the RTL comparison,
-  crossings, structure and slack.
+- Clocks (E11c): the port registers lie within 32.1 ps of sign-off's mean
+  at every corner, since the clock tree stage moves a register-tree branch
+  buffer that stands apart from all its loads to them
+  (`move_lone_branch_drivers`, commit c83d87f); clock-pin slew 32.1 ps at
+  TT.
+- Whole sign-off runs R3, R6, E8, E9, E9b, E8b, E10, E11, E11b and E11c;
+  E11c with 27 checks passing, among them slack, clocks, DRC, LVS,
+  routing, grid, IR drop with the bumps as sources, power, gate-level
+  simulation, equivalence, the RTL comparison, crossings and structure.
 - `make signoff` from an empty build folder (run C2, commit e3ddd78): every
   stage from the stack set-up to the own checks ran in 3 h 16 min and
   failed as it must while checks are open (section 11.2 of
   `runs/backend.rst`).
-- The own checks run by `make signoff`, all passing on E8b: scan shift
+- The own checks run by `make signoff`, all passing on E11c: scan shift
   through every chain on the final netlist, four-state reset simulation on
   the RTL, the synthesized and the final netlist, SLVT share, no shape
   above M7, core utilization, clock insertion at the port registers (a
@@ -102,48 +108,45 @@ Closed at this commit:
   model tests, the flow through placement with its checks, the early
   sign-off and the floorplan check with its planted-fault case.
 
-Open (each miss is listed in `signoff/pending`, figures of E8b):
+Open (each miss is listed in `signoff/pending`, figures of E11c):
 
-- Clocks: the port registers' clock latency lies up to 58.7 ps from the
-  mean at TT and 66.0 ps at FF (limit 55.6; 50.2 ps at SS, met), at the
-  pass-through output stage `u_passthru.east_q` in the south-east corner
-  of the macro band. Sign-off's mean is that of all of the clock's
-  registers, each taken midway between its early and late arrival; the
-  flow measured against the port registers' own mean until commit
-  b2b15ae. The south-east leaves hang on branch buffers legalized across a
-  policer table from them, whose nets the router takes round the macro's
-  top; threshold swaps gain less at FF, where the wires weigh more. Moving
-  those buffers to their leaves' side is in the clock tree stage since
-  commit e3ddd78; run R9 had it, together with two changes that clocked
-  the window's rows 115 ps later and moved the mean (section 10).
-- Electrical: 371 ps at SS at the input of one regrouped clock buffer
-  (`clkbuf_regroup_183`, 256 um of wire round a session table) and 334 ps
-  at one data pin (`_52492_/A`, a BUFx10 over 84 um). Buffers there need
-  an incremental route, which does not converge on this design
-  (`runs/backend.rst`, sections 4.3, 4.4 and 8.3).
-- Setup closes only through the ECO's swaps: the routing stage's last
-  incremental global route costs 40 to 70 ps after its last setup pass.
-- The clock tree stage at this commit is not R8's: E8b's database came
-  from the clock tree and routing stages of commit 02cc8f1, so `make
-  signoff` at this commit builds run R10's tree, not E8b's. R10 with the
-  ECO of this commit (E10) signed off FAIL: port skew met at SS and TT
-  (34.9 and 47.0 ps) and 57.4 ps at FF, but a hold miss of -18.4 ps at FF
-  into the compare stage's late-clocked reason register, and 2 slew pins
-  (worst 429 ps) (section 12 of `runs/backend.rst`).
+- Electrical: 3 data pins over 320 ps of slew at SS (342 to 360 ps; 2 at
+  FF): `longnet_46429515/A` behind 46 um of wire across the macro band,
+  and `_68463_/B1` and `_46258_/B2` behind buffers of the routing stage's
+  long-net step (`buffer_long_nets`, commit ede21cb) whose half-way point
+  lay on a macro, so that legalization moved them back beside their
+  drivers and the long wire stayed on their outputs. Such a buffer needs
+  a legal point on the wire's path; after routing, a new buffer needs an
+  incremental route, which does not converge on this design
+  (`runs/backend.rst`, sections 4.3, 4.4, 8.3 and 13).
+- Timing closes only through the ECO: the routed database of R11c read
+  -68.2 ps of setup at SS and -14.0 ps of hold at FF (scan inputs of
+  window rows behind a regrouped clock pair with 86 ps of wire); the ECO
+  met both by threshold swaps, hold with 1.6 ps to spare at FF.
+- `make signoff` at this commit was not run from an empty build folder;
+  its stages were run one by one on the same inputs (run C2 did it whole
+  at commit e3ddd78).
 - Two mutants survive: a counter bit that needs 2^24 updates to show, and a
   refresh pointer bit that is correct at every grant, so no port shows it.
 
-Runs after R8 (`runs/backend.rst`, sections 10 to 12):
+Runs after R8 (`runs/backend.rst`, sections 10 to 13):
 
 - Run R9 (clock tree and routing of commit e3ddd78) with ECO E9: hold
-  -7.1 ps at FF, port skew 82.8 ps at SS on the early side, 16 slew pins
-  (worst 566 ps on the pass-through bus's last wire). E9b, with the
-  capture-clock hold step of commit c1ceebe, met slack.
-- E8b: R8 with the ECO of commit b2b15ae, the run of the figures above.
-- C2: `make signoff` from an empty build folder at commit e3ddd78; its
-  figures equal E9's within 1 ps.
-- Run R10 (clock tree and routing of commit b2b15ae) with ECO E10 (commit
-  7194622): see above.
+  -7.1 ps at FF, port skew 82.8 ps at SS on the early side, 16 slew pins.
+  E9b met slack. C2: `make signoff` from an empty build folder at commit
+  e3ddd78; its figures equal E9's within 1 ps.
+- E8b: R8 with the ECO of commit b2b15ae: SIGNOFF OPEN, port skew 58.7
+  and 66.0 ps at TT and FF, 2 slew pins.
+- Run R10 (clock tree and routing of commit b2b15ae) with ECO E10: SIGNOFF
+  FAIL, hold -18.4 ps at FF into the compare stage's late-clocked reason
+  register, port skew 57.4 ps at FF, 2 slew pins.
+- Run R11 (R10's clock tree, routing of commit ede21cb): the routing
+  stage's hold step on the reason register's own branches left -3.4 ps at
+  FF (R10 -22.6). E11 (ECO of ede21cb): SIGNOFF FAIL, setup -2.7 ps,
+  hold -1.1 ps, port skew 55.8 ps at FF, 1 slew pin. E11b (ECO of
+  14ac505): SIGNOFF OPEN, slack met, port skew 55.8 ps at FF, 1 slew pin.
+- Run R11c (clock tree of c83d87f, routing of ede21cb) with ECO E11c: the
+  run of the figures above.
 
 The level is flat, so flat timing across a hierarchy does not apply: there
 is no hardened block below `sav`. The `signoff` command is the project's
