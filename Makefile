@@ -171,14 +171,18 @@ ci:
 
 ci-steps: ci-function ci-model ci-flow ci-early ci-floorplan ci-floorplan-negative
 
-ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,goals
+# The goals include the die area, which the placement check measures on the
+# database that CI places, in the same run as the bench goals
+ci-function: ci-flow
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(SAV_DIR) -D stem=5_detail \
+	    --only lock,design,bench,mutants,coverage,placement,goals
 
 ci-model:
 	$(PYTEST) tests/
 
+# Placement without timing, then detailed placement, which the placement check needs
 ci-flow:
-	$(MAKE) place PLACE_TIMING_DRIVEN=0
+	$(MAKE) detail PLACE_TIMING_DRIVEN=0
 
 ci-early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SAV_DIR)/4_place.odb

@@ -98,3 +98,8 @@ load_ff   = 10
 [[goal]]
 figure = "bench_check_mpps"             # saturated workload with updates waiting: 450 x 15/16
 min    = 421.8
+
+[[goal]]
+figure = "die_area_um2"                 # outline at 48% starting utilization and 1.6:1 from the frozen RTL's synthesized area (37,506.7 um2)
+min    = 37100
+max    = 37900
