@@ -1142,15 +1142,90 @@ proc repair_hold_on_branches {target setup_margin cells max_per_endpoint} {
 # Long data nets
 # ----------------------------------------------------------------------------
 
-# The routed layout's extraction reads long nets on the lower layers at
-# several times their global-route estimate: run R10's net from the input
-# buffer input10578 (117 um routed, 6.2 kOhm and 41 fF extracted) reached
-# 429 ps at its load, and a BUFx10 over 105 um 337 ps, both repaired on the
-# estimate with a 40 % slew margin. Loads at least min_length um (Manhattan)
-# from their driver whose estimated slew at the slow corner is over
-# max_slew ps take a buffer half-way between the driver and their centre.
-# Returns report lines.
-proc buffer_long_nets {min_length max_slew cell} {
+# A point for a repeater on the way from (x1, y1) to (x2, y2), in database
+# units, that no macro (grown by halo) covers. Over the macros, M6 is the
+# only horizontal layer (they obstruct M1 to M4), and the pass-through bus
+# and the grid's straps take most of its tracks there: the first global
+# route of run R11c sent 485 of the 2,145 nets between two regions of the
+# macro band (the channels and the band's ends) round through the logic
+# band, at up to four times their pin span. So where both points lie in the
+# band with a macro between them, the repeater stands half-way along the
+# path that leaves the band upwards at the first point, runs in the logic
+# band just above the band top and comes down at the second. Otherwise it
+# takes the point nearest half-way along one of the two L-shaped paths,
+# within the middle half of the path. The legalizer moves a repeater placed
+# on a macro to the nearest free row, which can be back beside the driver:
+# run R11c legalized two long-net buffers so and left their outputs on 212
+# and 277 um of routed wire (runs/backend.rst, section 13). Returns {x y}
+# or nothing.
+proc legal_path_point {boxes band_top halo x1 y1 x2 y2} {
+  if {$y1 < $band_top + $halo && $y2 < $band_top + $halo} {
+    foreach box $boxes {
+      lassign $box xmin ymin xmax ymax
+      if {$xmin >= min($x1, $x2) && $xmax <= max($x1, $x2)} {
+        set top [expr {$band_top + 2 * $halo}]
+        set point [path_point [list $x1 $y1 $x1 $top $x2 $top $x2 $y2] 0.5]
+        if {![point_on_macro $boxes $halo {*}$point]} {
+          return $point
+        }
+        return {}
+      }
+    }
+  }
+  set paths [list \
+    [list $x1 $y1 $x2 $y1 $x2 $y2] \
+    [list $x1 $y1 $x1 $y2 $x2 $y2]]
+  set fractions {0.5}
+  for {set step 1} {$step <= 10} {incr step} {
+    lappend fractions [expr {0.5 - 0.025 * $step}] [expr {0.5 + 0.025 * $step}]
+  }
+  foreach fraction $fractions {
+    foreach path $paths {
+      set point [path_point $path $fraction]
+      if {![point_on_macro $boxes $halo {*}$point]} {
+        return $point
+      }
+    }
+  }
+  return {}
+}
+
+# The point at this fraction of the length of a path of corner points
+proc path_point {path fraction} {
+  set length 0.0
+  set segments {}
+  for {set i 0} {$i + 3 < [llength $path]} {incr i 2} {
+    lassign [lrange $path $i [expr {$i + 3}]] xa ya xb yb
+    set piece [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    lappend segments [list $xa $ya $xb $yb $piece]
+    set length [expr {$length + $piece}]
+  }
+  set left [expr {$fraction * $length}]
+  foreach segment $segments {
+    lassign $segment xa ya xb yb piece
+    if {$piece > 0 && $left <= $piece} {
+      set t [expr {$left / $piece}]
+      return [list [expr {round($xa + $t * ($xb - $xa))}] [expr {round($ya + $t * ($yb - $ya))}]]
+    }
+    set left [expr {$left - $piece}]
+  }
+  return [lrange $path end-1 end]
+}
+
+proc point_on_macro {boxes halo x y} {
+  foreach box $boxes {
+    lassign $box xmin ymin xmax ymax
+    if {$x > $xmin - $halo && $x < $xmax + $halo && $y > $ymin - $halo && $y < $ymax + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Input pins at least min_length um (Manhattan) from their net's driver
+# with an estimated slew at the slow corner over max_slew ps, by net name:
+# {pin slew x y driver_x driver_y} for each, in database units
+proc far_slow_loads {min_length max_slew} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set by_net [dict create]
@@ -1174,7 +1249,28 @@ proc buffer_long_nets {min_length max_slew cell} {
     }
     dict lappend by_net [$net getName] [list $pin $slew $px $py $dx $dy]
   }
+  return $by_net
+}
+
+# Long data nets. Loads at least min_length um (Manhattan) from their
+# driver whose estimated slew at the slow corner is over max_slew ps take a
+# buffer on the way from the driver to their centre, at a point that no
+# macro covers (legal_path_point). Nets whose every such point is on a
+# macro are left and reported. Run before a global route that is still to
+# come, so that the buffers' nets are routed with the rest. Returns report
+# lines, the last of them the count of nets left.
+proc buffer_long_nets {min_length max_slew cell} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set boxes [macro_boxes $block]
+  set band_top 0
+  foreach box $boxes {
+    set band_top [expr {max($band_top, [lindex $box 3])}]
+  }
+  set halo [expr {round(1.0 * $dbu)}]
+  set by_net [far_slow_loads $min_length $max_slew]
   set lines {}
+  set left {}
   set index 0
   dict for {name loads} $by_net {
     set far {}
@@ -1188,12 +1284,22 @@ proc buffer_long_nets {min_length max_slew cell} {
       set sx [expr {$sx + $px}]
       set sy [expr {$sy + $py}]
     }
-    set cx [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
-    set cy [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
+    set lx [expr {round($sx / [llength $far])}]
+    set ly [expr {round($sy / [llength $far])}]
+    set point [legal_path_point $boxes $band_top $halo $dx $dy $lx $ly]
+    if {$point eq ""} {
+      lappend left $name
+      continue
+    }
+    lassign $point bx by
+    set cx [expr {$bx / double($dbu)}]
+    set cy [expr {$by / double($dbu)}]
     insert_buffer -buffer_cell $cell -load_pins $far -location [list $cx $cy] \
       -buffer_name longnet_$index -net_name longnet_net_$index
     incr index
-    lappend lines [format "%-40s %3d load(s) up to %.0f ps, buffer at (%.1f, %.1f)" $name [llength $far] $worst $cx $cy]
+    lappend lines [format "%-40s %3d load(s) up to %.0f ps, %.0f um, buffer at (%.1f, %.1f)" $name [llength $far] $worst \
+                     [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}] $cx $cy]
   }
+  lappend lines "nets left without a free point: [llength $left] [lrange $left 0 9]"
   return $lines
 }

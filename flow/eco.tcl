@@ -40,9 +40,10 @@ set signoff_corners {slow SS fast FF}
 # Setup and hold targets of the swaps in ps (the slack that they aim at on
 # each failing path), the rounds, and the SLVT ceiling of the specification.
 # Run R11 reached +2.7 ps of setup at SS after 8 rounds, its last rounds
-# taking one endpoint a few ps each.
+# taking one endpoint a few ps each. Hold is aimed at 6 ps, so that at
+# least 5 ps remain at FF for the SRAMs' typical-only views.
 set setup_target   5
-set hold_target    1
+set hold_target    6
 set swap_rounds    12
 set slvt_ceiling   0.25
 

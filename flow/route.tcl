@@ -31,12 +31,15 @@ set branch_hold_cells    {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75
 set branch_cells_max     40
 
 # Long data nets (buffer_long_nets): loads this far from their driver (um)
-# with an estimated slew over this many ps at SS take a buffer half-way.
-# Run R10's extraction read its two nets over the limit at 2.2 and 2.5
-# times their slew on the estimate's layer values; 130 ps is the limit of
-# 320 ps over 2.5.
+# with an estimated slew over this many ps at SS take a buffer on their
+# way. On E11c's extraction, pins 30 um or more from their driver whose
+# placement estimate was 90 ps or more read at most 1.91 times that
+# estimate (95th percentile 1.51; 1,946 pins), and none of them over
+# 250 ps; 160 ps times 1.91 is 306 ps, under the limit of 320 ps. Pins far
+# over their estimate (up to 13 times) were on nets that the router had
+# sent round the macro band (set_route_layers), not on long straight nets.
 set long_net_length      50
-set long_net_slew        130
+set long_net_slew        160
 set long_net_buffer      BUFx4f_ASAP7_75t_L
 
 file mkdir $build_dir/reports
@@ -137,9 +140,12 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_s
 
 # Slew of the nets that the hold passes built, then the placement. Hold
 # misses that the passes left, on paths whose endpoint has no setup room,
-# take delay cells on their own branches first.
+# take delay cells on their own branches first. Long nets take their
+# buffers at free points on their way (buffer_long_nets) in the same
+# incremental route, so that no route of their own follows.
 global_route -start_incremental
 set branch_report [repair_hold_on_branches $branch_hold_target $branch_setup_margin $branch_hold_cells $branch_cells_max]
+set long_report [buffer_long_nets $long_net_length $long_net_slew $long_net_buffer]
 repair_electrical $slew_margin
 detailed_placement
 set overflow [route_globally -end_incremental -congestion_report_file $build_dir/reports/7_congestion_timing.rpt]
@@ -149,23 +155,11 @@ if {$overflow != 0} {
   utl::error FLW 51 "Global routing after repair left an overflow of $overflow."
 }
 check_placement
-
-# Long nets judged on the final global route
-estimate_parasitics -global_routing
-global_route -start_incremental
-set long_report [buffer_long_nets $long_net_length $long_net_slew $long_net_buffer]
-detailed_placement
-set overflow [route_globally -end_incremental -congestion_report_file $build_dir/reports/7_congestion_long.rpt]
-lappend overflow_report "overflow after long nets     $overflow"
-if {$overflow != 0} {
-  write_db $build_dir/7_route_failed.odb
-  utl::error FLW 53 "Global routing after buffering long nets left an overflow of $overflow."
-}
-check_placement
 check_slvt_share $slvt_ceiling $build_dir/7_route_failed.odb
 
 estimate_parasitics -global_routing
 set repaired_timing [timing_summary "Global route, after repair"]
+set long_left [dict size [far_slow_loads $long_net_length $long_net_slew]]
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -233,10 +227,11 @@ puts $report "Hold on own branches (under $branch_hold_target ps at FF): [llengt
 foreach line $branch_report {
   puts $report "  $line"
 }
-puts $report "Long nets buffered (loads over $long_net_length um away, over $long_net_slew ps estimated): [llength $long_report]"
+puts $report "Long nets buffered (loads over $long_net_length um away, over $long_net_slew ps estimated): [expr {[llength $long_report] - 1}]"
 foreach line $long_report {
   puts $report "  $line"
 }
+puts $report "Long nets over the same bounds on the final global route: $long_left"
 puts $report ""
 puts $report $grt_timing
 puts $report $repaired_timing
