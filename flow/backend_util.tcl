@@ -263,6 +263,45 @@ proc clock_buffer_input {inst} {
   return NULL
 }
 
+# Buffers of the clock tree whose output drives no pin, removed until none
+# is left (a buffer's removal can leave the buffer above it without a
+# load). Returns report lines.
+proc remove_unloaded_clock_buffers {block} {
+  set lines {}
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [clock_cells $block] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input  NULL
+      set output NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$iterm isInputSignal]} {
+          set input [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+        continue
+      }
+      lappend lines [format "%-40s %-24s from %s" [$inst getName] [[$inst getMaster] getName] \
+                       [expr {$input eq "NULL" ? "-" : [$input getName]}]]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      set found 1
+    }
+  }
+  return $lines
+}
+
 # Outlines of the macros, in database units
 proc macro_boxes {block} {
   set boxes {}

@@ -425,6 +425,10 @@ set lone_report [move_lone_branch_drivers $block $lone_reach $lone_spread]
 detailed_placement
 check_placement
 
+# Clock buffers that the steps above left with no load: in run R11c, 30
+# leaf buffers (BUFx12) whose registers had all been regrouped
+set unloaded_report [remove_unloaded_clock_buffers $block]
+
 # The tree's cells stay where they are legalized now. Hold buffers crowd the
 # pass-through columns, and later legalization moved leaf buffers there far
 # enough to add 150 ps to their branches.
@@ -498,6 +502,11 @@ foreach line $port_report {
 puts $report ""
 puts $report "Branch buffers moved to loads that all lie beyond $lone_reach um"
 foreach line $lone_report {
+  puts $report "  $line"
+}
+puts $report ""
+puts $report "Clock buffers without a load, removed: [llength $unloaded_report]"
+foreach line $unloaded_report {
   puts $report "  $line"
 }
 puts $report ""
