@@ -34,7 +34,7 @@ BLACK_BOXES     = fakeram.*
 SIGNED_STEM    ?= eco_final
 
 VIEWS_DIR       = $(SAV_DIR)/views
-VIEW_CORNERS    = slow fast
+VIEW_CORNERS    = slow typ fast
 LAYOUT_IMAGE    = runs/sav_layout.png
 
 .PHONY: cts route finish eco gds views image
@@ -44,7 +44,7 @@ route:  $(SAV_DIR)/7_route.odb
 finish: $(SAV_DIR)/final.odb
 gds:    $(SAV_DIR)/final.gds
 eco:    $(SAV_DIR)/eco_final.gds
-views:  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sav_$(corner).lib)
+views:  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sav_$(corner).lib) $(VIEWS_DIR)/sav.gds
 image:  $(LAYOUT_IMAGE)
 
 # backend_run SCRIPT OUTPUT LOG THREADS [NAME=VALUE ...]
@@ -138,8 +138,15 @@ $(STAMPS)/views.stamp: FORCE | $(SAV_DIR)/$(SIGNED_STEM).odb
 $(VIEWS_DIR)/sav_%.lib: $(STAMPS)/views.stamp
 	$(call backend_run,$(VIEWS_SCRIPT),$@,13_views_$*,$(THREADS),VIEW_CORNER=$* VIEW_SOURCE=$(SAV_DIR)/$(SIGNED_STEM).odb)
 
-# Both sessions write the corner-free views, so they run one after the other
-$(VIEWS_DIR)/sav_fast.lib: $(VIEWS_DIR)/sav_slow.lib
+# The slow session also writes the corner-free views, and the sessions run
+# one after the other
+$(VIEWS_DIR)/sav_typ.lib:  $(VIEWS_DIR)/sav_slow.lib
+$(VIEWS_DIR)/sav_fast.lib: $(VIEWS_DIR)/sav_typ.lib
+
+# Layout for integration
+$(VIEWS_DIR)/sav.gds: $(SAV_DIR)/$(SIGNED_STEM).gds
+	@mkdir -p $(VIEWS_DIR)
+	cp -f $< $@
 
 # ----------------------------------------------------------------------------
 # Layout picture
