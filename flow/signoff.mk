@@ -218,3 +218,24 @@ case-bench_latency_over:
 case-power_sources_no_m7:
 	$(call expect_failure,$(@:case-%=%),VSS gets no source point,\
 	  $(call bump_sources,tests/cases/bump_sources_no_m7.def,$(CASE_LOGS)/power_sources_no_m7.toml))
+
+# ----------------------------------------------------------------------------
+# Cells by origin (a report, not a check)
+# ----------------------------------------------------------------------------
+
+.PHONY: cell-origin
+
+CELL_ORIGIN_STAGES = synth=$(SAV_DIR)/synth.v floorplan=$(SAV_DIR)/2_floorplan.odb pdn=$(SAV_DIR)/3_pdn.odb \
+                     place=$(SAV_DIR)/4_place.odb detail=$(SAV_DIR)/5_detail.odb cts=$(SAV_DIR)/6_cts.odb \
+                     route=$(SAV_DIR)/7_route.odb finish=$(SAV_DIR)/final.odb \
+                     $(if $(filter eco_final,$(SIGNED_STEM)),eco=$(SAV_DIR)/eco_final.odb)
+
+# Each cell of the signed database by the stage that added it, the cells
+# that may serve no function, and its hold cells timed at FF on the views' SPEF
+cell-origin: | $(FINAL_ODB) $(VIEWS_DIR)/sav_fast.lib
+	@mkdir -p $(SAV_DIR)/reports
+	env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DESIGN=$(FINAL_ODB) CHECK_STAGES="$(CELL_ORIGIN_STAGES)" \
+	    CHECK_SPEF=$(VIEWS_DIR)/sav_fast.spef CHECK_SDC="$(SDC_FUNC) $(SDC_SHIFT)" \
+	    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/cell_origin.tcl \
+	    > $(SAV_DIR)/reports/cell_origin.rpt 2>&1 || (tail -n 20 $(SAV_DIR)/reports/cell_origin.rpt; exit 1)
+	@echo "cells by origin in $(SAV_DIR)/reports/cell_origin.rpt"
