@@ -11,51 +11,153 @@ import re
 
 import pya
 
-# Colours of the metals on a black background. M6 and M7 carry the supply
-# mesh, so they are drawn as outlines over the routing below them.
-COLOURS = {
-    "M2": (0x3060ff, True),
-    "M3": (0x30c030, True),
-    "M4": (0xe0e030, True),
-    "M5": (0xff9020, True),
-    "M6": (0xff3030, False),
-    "M7": (0xd040ff, False),
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+# Standard cells are drawn by class as filled boundaries in muted colours, the
+# macros as bright filled boxes. Each class goes on its own scratch layer of
+# the loaded layout, which is never written back.
+CELL_CLASSES = (
+    ("filler", re.compile(r"(FILLER|DECAP|TAPCELL).*"), 0x303438),
+    ("flop",   re.compile(r"(SDF|DFF|ICG).*"),          0x8a7440),
+    ("logic",  re.compile(r".*"),                       0x3f6f8f),
+)
+MACRO_COLOURS = {
+    "session": 0xd05050,
+    "prefix":  0x40a860,
+    "policer": 0xa060d0,
 }
+MACRO_DEFAULT_COLOUR = 0xc0c0c0
+SCRATCH_LAYER = 1000
+LABEL_SIZE = 4.0
 
 width = int(width)
 
-# GDS numbers of the metals, from the stack's own layer map
-shown = {}
-for layer_map in re.findall(r"layer_map\(([^)]*)\)", open(tech_file).read()):
-    for item in layer_map.split(";"):
-        match = re.match(r"\s*'?\s*([A-Za-z0-9]+)\s*:\s*(\d+)\s*/\s*(\d+)", item)
-        if match and match.group(1) in COLOURS:
-            shown[(int(match.group(2)), int(match.group(3)))] = match.group(1)
-
 view = pya.LayoutView()
 view.set_config("background-color", "#000000")
+view.set_config("grid-visible", "false")
+view.set_config("grid-show-ruler", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-lazy-rendering", "false")
+view.set_config("text-font", "2")
+view.set_config("apply-text-trans", "true")
+view.set_config("ghost-cells-visible", "false")
+view.set_config("inst-visible", "false")
 view.load_layout(gds_file, False)
 view.load_layer_props(layer_file)
-view.max_hier()
 
-# Metals only; implants, wells and outlines would cover the picture
+layout = view.cellview(0).layout()
+top = layout.top_cell()
+boundary = layout.find_layer(pya.LayerInfo(100, 0))
+
+# ----------------------------------------------------------------------------
+# Standard cells by class
+# ----------------------------------------------------------------------------
+
+# The boundaries of each class are flattened into the top cell, so that the
+# view draws the top level only and skips the million via instances
+class_cells = {name: [] for name, _, _ in CELL_CLASSES}
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+        name = next(name for name, pattern, _ in CELL_CLASSES if pattern.fullmatch(cell.name))
+        class_cells[name].append(cell.cell_index())
+
+class_layers = {}
+for number, (name, _, _) in enumerate(CELL_CLASSES):
+    boundaries = top.begin_shapes_rec(boundary)
+    boundaries.unselect_all_cells()
+    boundaries.select_cells(class_cells[name])
+    class_layers[name] = layout.insert_layer(pya.LayerInfo(SCRATCH_LAYER + number, 0, name))
+    top.shapes(class_layers[name]).insert(pya.Region(boundaries))
+
+# ----------------------------------------------------------------------------
+# Macro outlines
+# ----------------------------------------------------------------------------
+
+# The fakeram macros are empty cells in the GDS, placed with their DEF
+# transformation and instance name. Their size is taken from the SIZE line of
+# the macro LEF files that the technology file lists.
+lef_text = ""
+for path in re.findall(r"<lef-files>([^<]*)</lef-files>", open(tech_file).read()):
+    lef_text += open(path).read()
+macro_sizes = {
+    name: (float(size_x), float(size_y))
+    for name, size_x, size_y in re.findall(
+        r"^MACRO\s+(\S+)\s.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef_text, re.M | re.S)
+}
+
+macro_layers = {}
+for table in list(MACRO_COLOURS) + ["macro"]:
+    number = SCRATCH_LAYER + len(CELL_CLASSES) + len(macro_layers)
+    macro_layers[table] = layout.insert_layer(pya.LayerInfo(number, 0, table))
+number = SCRATCH_LAYER + len(CELL_CLASSES) + len(macro_layers)
+label_layer = layout.insert_layer(pya.LayerInfo(number, 0, "label"))
+
+macros = []
+for instance in top.each_inst():
+    cell = instance.cell
+    if not cell.is_empty() or cell.name not in macro_sizes:
+        continue
+    size_x, size_y = macro_sizes[cell.name]
+    instance_name = str(instance.property(1) or cell.name)
+    table = next((table for table in MACRO_COLOURS if table in instance_name), "macro")
+    outline = instance.dcplx_trans * pya.DBox(0, 0, size_x, size_y)
+    top.shapes(macro_layers[table]).insert(outline)
+    half = re.search(r"g_half\[(\d+)\]", instance_name)
+    label = f"{table} {half.group(1)}" if half else cell.name
+    text = pya.DText(label, pya.DTrans(pya.DTrans.R90, outline.center() - pya.DPoint()))
+    text.size = LABEL_SIZE
+    text.halign = pya.HAlign.HAlignCenter
+    text.valign = pya.VAlign.VAlignCenter
+    top.shapes(label_layer).insert(text)
+    macros.append(label)
+
+# ----------------------------------------------------------------------------
+# Layer properties
+# ----------------------------------------------------------------------------
+
+# The kit layers are hidden, the M6 and M7 mesh too, and only the die outline
+# stays as a frame
 properties = view.begin_layers()
 while not properties.at_end():
     node = properties.current()
-    name = shown.get((node.source_layer, node.source_datatype))
-    node.visible = name is not None
-    if name is not None:
-        colour, filled = COLOURS[name]
-        node.fill_color = colour
-        node.frame_color = colour
-        node.dither_pattern = 0 if filled else 1
-        node.width = 1
+    node.visible = (node.source_layer, node.source_datatype) == (235, 0)
+    node.dither_pattern = 1
+    node.frame_color = 0x808080
+    node.width = 1
     properties.next()
 
-layout = view.cellview(0).layout()
-box = layout.top_cell().dbbox()
+
+def add_layer(layer_index, colour, frame=None):
+    info = layout.get_info(layer_index)
+    node = pya.LayerPropertiesNode()
+    node.source = f"{info.layer}/{info.datatype}@1"
+    node.fill_color = colour
+    node.frame_color = colour if frame is None else frame
+    node.dither_pattern = 0
+    node.width = 1
+    node.name = info.name
+    view.insert_layer(view.end_layers(), node)
+
+
+for name, _, colour in CELL_CLASSES:
+    add_layer(class_layers[name], colour)
+for table, layer_index in macro_layers.items():
+    add_layer(layer_index, MACRO_COLOURS.get(table, MACRO_DEFAULT_COLOUR), frame=0xffffff)
+add_layer(label_layer, 0xffffff)
+
+# ----------------------------------------------------------------------------
+# Image
+# ----------------------------------------------------------------------------
+
+# A margin of 1% keeps the die outline off the image border
+box = top.dbbox()
+box = box.enlarged(box.width() * 0.01, box.width() * 0.01)
 height = max(1, int(round(width * box.height() / box.width())))
 
+view.min_hier_levels = 0
+view.max_hier_levels = 1
 view.zoom_fit()
-view.save_image_with_options(image_file, width, height, 0, 0, 0, box, False)
-print(f"[INFO] {image_file}: {width} x {height} pixels, {' '.join(sorted(shown.values()))}")
+view.save_image_with_options(image_file, width, height, 0, 2, 0, box, False)
+print(f"[INFO] {image_file}: {width} x {height} pixels, macros {', '.join(macros)}")
