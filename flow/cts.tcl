@@ -51,11 +51,20 @@ set regroup_buffer  BUFx12_ASAP7_75t_L
 # (policer_evict_q), with policer_window_q one buffer early. Run R7, with
 # all four one buffer early, read +81 and -32 ps (policer_window_q), +91
 # and -15 ps (policer_macro_q), +117 and -13 ps (policer_prior_q).
+#
+# The register access flag u_reg_xfer.access_q, which enables the writes of
+# the rate profiles: on R11c's global route before repair, 841 of the 1,109
+# failing endpoints ran from it into u_regs.g_profile (-41.3 ns of the
+# -49.4 ns TNS), with its clock 146 ps after the capture registers' (its
+# branch buffer clkbuf_3_5_0_clk_regs stands by the south-east port
+# registers). Its paths in had +634 ps of setup once routed, and its
+# shortest paths out +29 ps of hold at FF, which the routing stage repairs.
 set early_clock_registers {
   u_pipeline.u_forward.policer_window_q*  2
   u_pipeline.u_forward.policer_macro_q*   2
   u_pipeline.u_forward.policer_prior_q*   1
   u_pipeline.u_forward.policer_evict_q*   1
+  u_reg_xfer.access_q*                    2
 }
 
 # Capture registers clocked late, with the number of buffers added: the
