@@ -1085,12 +1085,14 @@ proc split_clock_net {net far buffer_cell} {
 # slack to spare, which only the paths through that pin share. A cell
 # that leaves that pin under the setup margin at the slow corner is taken
 # out again and the next smaller of cells tried; with none left the
-# endpoint is left. Returns report lines.
-proc repair_hold_on_branches {target setup_margin cells max_per_endpoint} {
+# endpoint is left. With to_pins, only endpoints among those pins are
+# taken. Returns report lines.
+proc repair_hold_on_branches {target setup_margin cells max_per_endpoint {to_pins {}}} {
   set lines {}
   set ends {}
+  set to [expr {[llength $to_pins] > 0 ? [list -to $to_pins] : {}}]
   foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
-                  -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
+                  -endpoint_path_count 1 -slack_max $target -sort_by_slack {*}$to] {
     set end [get_property $path endpoint]
     if {![get_property $end is_port]} {
       lappend ends [get_full_name $end]

@@ -30,6 +30,14 @@ set branch_setup_margin  20
 set branch_hold_cells    {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set branch_cells_max     40
 
+# Scan inputs behind long clock wires lose more hold from the global route
+# to the extraction: run R11c's worst hold path at FF went from at least
+# +6.2 ps on the repaired global route to -14.0 ps routed, into the scan
+# input of u_window.g_entry[6].rows_q[75], whose leaf hangs behind the
+# regrouped pair clkbuf_regroup_122 (85.6 ps of wire at FF). Scan inputs
+# are held to a higher target; shift mode's setup leaves them room.
+set scan_hold_target     25
+
 # Long data nets (buffer_long_nets): loads this far from their driver (um)
 # with an estimated slew over this many ps at SS take a buffer on their
 # way. On E11c's extraction, pins 30 um or more from their driver whose
@@ -145,6 +153,8 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_s
 # incremental route, so that no route of their own follows.
 global_route -start_incremental
 set branch_report [repair_hold_on_branches $branch_hold_target $branch_setup_margin $branch_hold_cells $branch_cells_max]
+set scan_report [repair_hold_on_branches $scan_hold_target $branch_setup_margin $branch_hold_cells $branch_cells_max \
+                   [get_pins -hierarchical */SI]]
 set long_report [buffer_long_nets $long_net_length $long_net_slew $long_net_buffer]
 repair_electrical $slew_margin
 detailed_placement
@@ -225,6 +235,10 @@ puts $report "antennas                     $antenna_note"
 puts $report ""
 puts $report "Hold on own branches (under $branch_hold_target ps at FF): [llength $branch_report] endpoint(s)"
 foreach line $branch_report {
+  puts $report "  $line"
+}
+puts $report "Hold on scan inputs (under $scan_hold_target ps at FF): [llength $scan_report] endpoint(s)"
+foreach line $scan_report {
   puts $report "  $line"
 }
 puts $report "Long nets buffered (loads over $long_net_length um away, over $long_net_slew ps estimated): [expr {[llength $long_report] - 1}]"
