@@ -9,6 +9,10 @@
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 SIGNOFF_BUILD   ?= $(if $(filter eco_final,$(SIGNED_STEM)),eco,finish gds) views
+
+# Extra options of the sign-off run, for example "-j 10 --record", which
+# renews runs/signoff.csv from this run's figures
+SIGNOFF_FLAGS   ?=
 SIGNOFF_LOGS     = build/own_checks/signoff
 SIGNOFF_PENDING  = signoff/pending
 CASE_LOGS        = build/own_checks/cases
@@ -51,7 +55,7 @@ signoff: $(SIGNOFF_BUILD)
 	exit $$status
 
 signoff-command:
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(SAV_DIR) -D stem=$(SIGNED_STEM) > $(SIGNOFF_LOGS)/signoff.log 2>&1; status=$$?; \
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(SAV_DIR) -D stem=$(SIGNED_STEM) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; status=$$?; \
 	verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log); \
 	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG): $$verdict"; \
 	printf "%-18s %s\n" signoff "$$verdict" > $(SIGNOFF_LOGS)/signoff.result; \
