@@ -1031,6 +1031,46 @@ after trial synthesis, to come nearest 50,000 cells.
 The synthesized figures are in the run records, and they replace this
 estimate.
 
+12.1 Measured size
+------------------
+
+At ``WINDOW_DEPTH`` = 7, synthesis gives 42,954 cells: 10,342 flops, 36
+clock gates, 28,535 logic cells and 4,009 buffers, which the floorplan
+stage removes. The routed block of run C3 (back-end run record, section
+14) holds 60,794 cells, 41.5% more than synthesis, not the 20% assumed
+above. The following table gives the cells that each stage adds, read from
+the routed database by the flow's cell-origin report.
+
++-------------------------------------------+---------+-----------+
+| Origin                                    | Cells   | Area um2  |
++===========================================+=========+===========+
+| Synthesis: logic, flops and clock gates   | 38,913  | 6,772.2   |
++-------------------------------------------+---------+-----------+
+| Scan-out gates                            | 64      | 5.6       |
++-------------------------------------------+---------+-----------+
+| Placement repair: port, slew and setup    | 5,995   | 960.7     |
+| buffers                                   |         |           |
++-------------------------------------------+---------+-----------+
+| Clock tree                                | 1,852   | 432.1     |
++-------------------------------------------+---------+-----------+
+| Hold delay cells (clock tree and routing  | 12,241  | 1,237.8   |
+| stages)                                   |         |           |
++-------------------------------------------+---------+-----------+
+| Other repair in the clock tree and        | 1,356   | 191.4     |
+| routing stages                            |         |           |
++-------------------------------------------+---------+-----------+
+| Long-net buffers                          | 373     | 43.5      |
++-------------------------------------------+---------+-----------+
+| Total                                     | 60,794  | 9,643.3   |
++-------------------------------------------+---------+-----------+
+
+Hold delay cells make up most of the difference: the 10,338 scan flops
+give as many short scan-input paths, and the SRAMs' clock pins and the
+port registers' early and late clocks add hold work on functional paths.
+The outline was fixed from the synthesized area (section 9), so the larger
+count raises the routed utilization to 58.6% from the 48% of the
+floorplan. The window depth stays at 7.
+
 13. RTL freeze
 ==============
 

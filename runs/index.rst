@@ -357,6 +357,83 @@ tool's lines, the diagnosis and the fix.
      - 0
      - 9,667
      - backend.rst, section 13
+   * - X1
+     - 778e917
+     - routed (trial)
+     - 7
+     - -111.8
+     - -892
+     - -13.6
+     - 0
+     - 0
+     - 9,615
+     - backend.rst, section 14
+   * - EX1
+     - 778e917
+     - ECO on X1, sign-off
+     - 7
+     - +10.6
+     - 0
+     - -4.3
+     - 0
+     - 0
+     - 9,615
+     - backend.rst, section 14
+   * - X2
+     - 778e917
+     - global route, stopped in hold repair
+     - 7
+     - -
+     - -
+     - -85.7
+     - 0
+     - -
+     - -
+     - backend.rst, section 14
+   * - X3
+     - 778e917
+     - global route, repaired (trial)
+     - 7
+     - -34.9
+     - -86
+     - +2.2
+     - 0
+     - -
+     - 9,644
+     - backend.rst, section 14
+   * - X4
+     - 778e917
+     - global route (trial), stopped
+     - 7
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - backend.rst, section 14
+   * - C3
+     - 778e917
+     - make signoff, empty build folder (routed database)
+     - 7
+     - -49.1
+     - -206
+     - -1.3
+     - 0
+     - 0
+     - 9,643
+     - backend.rst, section 14
+   * - C3
+     - 778e917
+     - make signoff, empty build folder (after the ECO, sign-off)
+     - 7
+     - +7.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 9,643
+     - backend.rst, section 14
 
 Area is the macro and cell area reported by synthesis for S1, the
 standard-cell area at global placement, before scan stitching, for the P
@@ -368,4 +445,9 @@ stage's own (extracted, SS and FF) and their area the routing stage's cell
 area; R8 is signed off through its ECOs E8 and E8b, R9 through E9 and E9b,
 R10 through E10, R11 through E11 and E11b, R11c through E11c. The E and C
 rows give sign-off's slack. The synthesis slack of S1 is an estimate with
-ideal clocks and no wires.
+ideal clocks and no wires. X2, X3 and X4 stopped before detailed routing:
+their figures are the routing stage's on its repaired global route (X3's
+area is its cell area there), and EX1 is X1's ECO signed off (not
+recorded). C3's first row is sign-off's slack on its routed database
+before the ECO (``--only slack,electrical``), its second the recorded run
+of ``make signoff``.
