@@ -1298,9 +1298,10 @@ proc far_slow_loads {min_length max_slew} {
 # buffer on the way from the driver to their centre, at a point that no
 # macro covers (legal_path_point). Nets whose every such point is on a
 # macro are left and reported. Run before a global route that is still to
-# come, so that the buffers' nets are routed with the rest. Returns report
-# lines, the last of them the count of nets left.
-proc buffer_long_nets {min_length max_slew cell} {
+# come, so that the buffers' nets are routed with the rest. The buffers and
+# their nets are named after prefix. Returns report lines, the last of them
+# the count of nets left.
+proc buffer_long_nets {min_length max_slew cell {prefix longnet}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set boxes [macro_boxes $block]
@@ -1336,7 +1337,7 @@ proc buffer_long_nets {min_length max_slew cell} {
     set cx [expr {$bx / double($dbu)}]
     set cy [expr {$by / double($dbu)}]
     insert_buffer -buffer_cell $cell -load_pins $far -location [list $cx $cy] \
-      -buffer_name longnet_$index -net_name longnet_net_$index
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
     incr index
     lappend lines [format "%-40s %3d load(s) up to %.0f ps, %.0f um, buffer at (%.1f, %.1f)" $name [llength $far] $worst \
                      [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}] $cx $cy]

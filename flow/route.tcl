@@ -167,7 +167,32 @@ if {$overflow != 0} {
 check_placement
 check_slvt_share $slvt_ceiling $build_dir/7_route_failed.odb
 
+# Long nets on the route itself. The step above judges nets on the global
+# route before it, which the incremental route then changes: run C3 had 146
+# nets over the step's bounds on its final global route, and its one slew
+# miss at sign-off (322.9 ps at SS at u_passthru.east_q[432]/D) was on a
+# pass-through net whose guides ran from the prefix channel round the top of
+# the macro band into the east column: 249.6 um routed for 95 um between
+# pins, where the placement estimate had read 76 ps. The nets still over
+# the bounds on the final global route take a second buffer in one more
+# incremental route, and are counted again after it.
 estimate_parasitics -global_routing
+set long_first_left [dict size [far_slow_loads $long_net_length $long_net_slew]]
+set long_second_report [list "nets left without a free point: 0"]
+if {$long_first_left > 0} {
+  global_route -start_incremental
+  set long_second_report [buffer_long_nets $long_net_length $long_net_slew $long_net_buffer longnet2]
+  detailed_placement
+  set overflow [route_globally -end_incremental -congestion_report_file $build_dir/reports/7_congestion_long.rpt]
+  lappend overflow_report "overflow after long-net pass  $overflow"
+  if {$overflow != 0} {
+    write_db $build_dir/7_route_failed.odb
+    utl::error FLW 53 "Global routing after the second long-net pass left an overflow of $overflow."
+  }
+  check_placement
+  check_slvt_share $slvt_ceiling $build_dir/7_route_failed.odb
+  estimate_parasitics -global_routing
+}
 set repaired_timing [timing_summary "Global route, after repair"]
 set long_left [dict size [far_slow_loads $long_net_length $long_net_slew]]
 
@@ -243,6 +268,11 @@ foreach line $scan_report {
 }
 puts $report "Long nets buffered (loads over $long_net_length um away, over $long_net_slew ps estimated): [expr {[llength $long_report] - 1}]"
 foreach line $long_report {
+  puts $report "  $line"
+}
+puts $report "Long nets over the same bounds on the global route after the step: $long_first_left"
+puts $report "Long nets buffered on that route (second pass): [expr {[llength $long_second_report] - 1}]"
+foreach line $long_second_report {
   puts $report "  $line"
 }
 puts $report "Long nets over the same bounds on the final global route: $long_left"

@@ -56,7 +56,7 @@ set kind_patterns {
   setup         {^(rebuffer|split|clone|gate_clone)[0-9]*$}
   hold          {^hold[0-9]+$}
   hold_branch   {^holdbranch_[0-9]+$}
-  long_net      {^longnet_[0-9]+$}
+  long_net      {^longnet2?_[0-9]+$}
   clock_edit    {^(clkbuf_(regroup|early|late|port|sram|slew)_?|port_buffer_|delaybuf_slew)}
   clock_tree    {^(clkbuf_|delaybuf_|clkload)}
   scan          {^scan_(in|out)_gate_|^scan_tie_}
