@@ -13,13 +13,13 @@ written. A second review of the plan and the requirements added the cases
 numbered SR. The table gives the fix now in the specification and the test or
 run that covers it. Every testbench run and model named below passes at the
 commit of the README's figures. The layout items were judged on the routed
-databases of runs R3, R6, E8, E8b, E11c and C3 (back-end run record): DR-7 and
+databases of runs R3, R6, E8, E8b, E11c, C3 and C4 (back-end run record): DR-7 and
 DR-10 pass, DR-11 is within 6 ps after placement and the policer's profile
 select, the worst routed path of R3 and R6 (-24.9 and -42.3 ps), meets
-timing in E8, E8b, E11c and C3 with its select registers clocked early, DR-12
+timing in E8, E8b, E11c, C3 and C4 with its select registers clocked early, DR-12
 routed with no overflow, and SR-4's timing of the reset distribution
-passes in both modes in E8, E8b, E11c and C3 (removal at the reset
-synchronizers in shift mode +27.9 ps at FF in C3; R3 and R6 missed it by
+passes in both modes in E8, E8b, E11c, C3 and C4 (removal at the reset
+synchronizers in shift mode +27.6 ps at FF in C4; R3 and R6 missed it by
 14.4 and 22.4 ps).
 
 2. Findings
@@ -116,7 +116,8 @@ The findings of both reviews are listed in the following table.
        each bump (``signoff/sav_power.toml``): 1.41% on VDD and 1.19% on
        VSS at 50.3 mW on run R3, 1.42% and 1.22% at 51.4 mW on run R6,
        1.78% and 1.19% at 52.0 mW on runs E8 and E8b, 1.68% and 1.25% at
-       51.9 mW on run E11c, 1.46% and 1.22% at 51.8 mW on run C3.
+       51.9 mW on run E11c, 1.46% and 1.22% at 51.8 mW on run C3, 1.46%
+       and 1.21% at 51.9 mW on run C4.
    * - DR-11
      - Elapsed subtract, multiply and token add in one cycle take about
        1,380 ps in RVT against about 1,023 ps available.
@@ -126,10 +127,11 @@ The findings of both reviews are listed in the following table.
      - Placed timing at SS on the policer paths (placement run record):
        -5.8 ps on the S4 refill and -1.9 ps on S5 after detailed placement
        (run P5). Routed, the profile select into S3 missed by 24.9 ps (run
-       R3) and 42.3 ps (run R6); in runs E8, E8b, E11c and C3 every path
-       meets setup at SS (+6.1, +6.4, +11.9 and +7.2 ps; in E11c the worst
-       is the profile select into the policer's S3 rates, in C3 an update
-       port input).
+       R3) and 42.3 ps (run R6); in runs E8, E8b, E11c, C3 and C4 every
+       path meets setup at SS (+6.1, +6.4, +11.9, +7.2 and +5.3 ps; in
+       E11c the worst is the profile select into the policer's S3 rates, in
+       C3 an update port input, in C4 the forwarding stage's policer window
+       into the policer's S3 rates).
    * - DR-12
      - M5 and M7 are vertical, so the pass-through bus can cross the macro
        band only on M6, which it shares with the grid and the macro pins.
@@ -147,8 +149,11 @@ The findings of both reviews are listed in the following table.
        320 ps of slew (section 13), all on nets between band regions that
        the router sent round through the logic band (130 of 2,033 such
        nets). The long-net step now buffers at free points on the way
-       (section 14); C3 has one pin left over the limit, 322.9 ps on a
+       (section 14); C3 had one pin left over the limit, 322.9 ps on a
        pass-through bus bit routed over 249.6 um for 95 um between pins.
+       A second pass on the final global route buffers the nets still over
+       the step's bounds (section 15): in C4 no pin is over the limit
+       (worst 305.1 ps at SS).
    * - DR-13
      - "At most one slot in 16" allows an arbiter that gives updates no slot
        while checks wait.

@@ -20,11 +20,11 @@ and the register map are given in the Benitoite-SAV interface and register
 map, which is the reference for the chip's verification. This datasheet gives
 what the chip needs to place, connect, time, test and power the instances.
 
-Measured figures come from run C3, which ran ``make signoff`` from an empty
-build folder: the routed database after its threshold-swap ECO, the views
-written from it, and the sign-off run on it. That sign-off ended SIGNOFF FAIL
-on one check, so the block is not signed off (section 9.3). Figures that rest
-on the typical-only macro models or on the abstract are marked as estimates.
+Measured figures come from run C4, which ran ``make signoff`` from an empty
+build folder at the release 1.1 commit: the routed database after its
+threshold-swap ECO, the views written from it, and the sign-off run on it.
+That sign-off ended SIGNOFF PASS (section 9.3). Figures that rest on the
+typical-only macro models or on the abstract are marked as estimates.
 
 2. Hand-off views
 =================
@@ -34,12 +34,12 @@ on the typical-only macro models or on the abstract are marked as estimates.
 
 ``make views`` writes the following files into ``build/sav/views`` from the
 signed database, which is the ECO stage's ``eco_final`` (or ``final`` with
-``SIGNED_STEM=final``). The sizes are those of run C3.
+``SIGNED_STEM=final``). The sizes are those of run C4.
 
 +--------------------+----------------------------------------------------+--------------+------------+
 | File               | Contents                                           | Modes        | Size       |
 +====================+====================================================+==============+============+
-| ``sav.gds``        | Layout on M1 to M7. The fakeram macros are black   | All          | 96.0 MB    |
+| ``sav.gds``        | Layout on M1 to M7. The fakeram macros are black   | All          | 96.4 MB    |
 |                    | boxes, because the kit's macros have no layout     |              |            |
 +--------------------+----------------------------------------------------+--------------+------------+
 | ``sav.lef``        | Abstract: outline, signal pins, VDD and VSS pins   | All          | 1.4 MB     |
@@ -53,7 +53,7 @@ signed database, which is the ECO stage's ``eco_final`` (or ``final`` with
 | ``sav_typ.lib``    | functional constraints without driving cells       | only         | each       |
 | ``sav_fast.lib``   |                                                    |              |            |
 +--------------------+----------------------------------------------------+--------------+------------+
-| ``sav_slow.spef``  | Parasitics of every net at each corner             | All          | 121.5 MB   |
+| ``sav_slow.spef``  | Parasitics of every net at each corner             | All          | 122.2 MB   |
 | ``sav_typ.spef``   |                                                    |              | each       |
 | ``sav_fast.spef``  |                                                    |              |            |
 +--------------------+----------------------------------------------------+--------------+------------+
@@ -102,7 +102,7 @@ temperature are those of the kit's standard-cell Liberty.
 
 The targets hold at SS. Sign-off times both modes at SS, TT and FF with 5%
 on-chip variation on cells and nets and 10% on the macros, which have a
-typical view only. The kit has one RC set, and in run C3 the three SPEF files
+typical view only. The kit has one RC set, and in run C4 the three SPEF files
 differ only in their date line.
 
 2.3 Make targets
@@ -135,7 +135,7 @@ The views are built by the following targets of the repository's Makefile.
 3.1 Outline
 -----------
 
-The following table gives the outline of run C3. Coordinates are in the
+The following table gives the outline of run C4. Coordinates are in the
 block's own frame, with the origin at the south-west corner of the die.
 
 +--------------+----------------------------------------------------------------+
@@ -150,7 +150,7 @@ block's own frame, with the origin at the south-west corner of the die.
 +--------------+----------------------------------------------------------------+
 | Logic band   | From the halo, y = 88.160 um, to the north edge of the core    |
 +--------------+----------------------------------------------------------------+
-| Cells        | 60,794 placed, 6 macros, 58.6% core utilization routed         |
+| Cells        | 60,932 placed, 6 macros, 58.7% core utilization routed         |
 +--------------+----------------------------------------------------------------+
 
 The figures of this datasheet are for an instance placed in the abstract's own
@@ -162,7 +162,7 @@ abstract states no SYMMETRY.
 
 Pins on the west and east edges are on M4, and pins on the north and south
 edges on M5. Each pin is a 0.024 x 0.084 um shape at the outline. The
-following table gives the pins of each edge in run C3, with the span that
+following table gives the pins of each edge in run C4, with the span that
 they take along the edge.
 
 +--------+------------------------------+-------+-------+----------------------+-------------+
@@ -220,7 +220,7 @@ pins. The bus runs between them on M6, the only horizontal layer over the
 macros. Both stages are timed against ``clk`` at 555 ps on each side (section
 4.2). They have no reset, so the bus keeps flowing through both resets of the
 block. The testbench measured exactly 2 cycles in all twelve of its runs (run
-C3).
+C4).
 
 The 1,088 stage flops are scan flops on the ``clk`` chains. While ``scan_en``
 is 1 they shift chain data, and ``pt_out`` then carries no egress data.
@@ -234,7 +234,7 @@ route over an instance on M6 and M7 in the tracks that the block leaves free.
 The egress bus itself crosses through its pins and stages. The block's VDD and
 VSS pins are its M7 straps, which run the full height of the core, from y =
 2.151 to 150.939 um. The following table gives the supply straps above the
-rails in run C3.
+rails in run C4.
 
 +-------+------------+--------+---------------+------------+--------------+
 | Layer | Direction  | Width  | Pitch for     | Straps,    | Tracks under |
@@ -250,21 +250,21 @@ rails in run C3.
 
 A VDD and a VSS strap alternate on each layer, half a pitch apart. A strap of
 0.544 um with its spacing blocks 0.720 um, or 12 tracks of 0.064 um. The
-tracks between the straps carry the block's own wiring, 134.4 mm on M6 and
-33.1 mm on M7 in run C3, with the egress bus on M6 over the macro band. The
+tracks between the straps carry the block's own wiring, 135.0 mm on M6 and
+34.5 mm on M7 in run C4, with the egress bus on M6 over the macro band. The
 following table gives the tracks that stay free for the chip. It is an
-estimate, counted on the drawn shapes of run C3 with one wire spacing of
+estimate, counted on the drawn shapes of run C4 with one wire spacing of
 clearance, and the abstract's closing of narrow gaps can take more.
 
 +-------+--------------------------+--------------------------------+------------+
 | Layer | Tracks                   | Free over the whole block      | Free track |
 |       |                          |                                | length     |
 +=======+==========================+================================+============+
-| M6    | 2,392 across the height  | 381, of which 324 lie over the | 60%        |
-|       |                          | logic band and 56 over the     |            |
+| M6    | 2,392 across the height  | 380, of which 325 lie over the | 59%        |
+|       |                          | logic band and 55 over the     |            |
 |       |                          | macro band                     |            |
 +-------+--------------------------+--------------------------------+------------+
-| M7    | 3,828 across the width   | 1,328                          | 58%        |
+| M7    | 3,828 across the width   | 1,285                          | 58%        |
 +-------+--------------------------+--------------------------------+------------+
 
 A chip route across an instance therefore runs east to west on M6 over the
@@ -288,23 +288,23 @@ port register to lie within 5% of the clock's period of the mean (55.6 ps for
 ``clk``, 500 ps for ``ring_clk``).
 
 The following table gives the mean arrival, from the clock pin, and the
-largest distance of a port register from it in run C3, mode ``func``.
+largest distance of a port register from it in run C4, mode ``func``.
 
 +--------------+--------+-------------------+----------------------+
 | Clock        | Corner | Mean arrival (ps) | Port registers from  |
 |              |        |                   | the mean (ps)        |
 +==============+========+===================+======================+
-| ``clk``      | SS     | 484.6             | 35.6                 |
+| ``clk``      | SS     | 484.6             | 39.7                 |
 +--------------+--------+-------------------+----------------------+
-| ``clk``      | TT     | 360.6             | 34.9                 |
+| ``clk``      | TT     | 360.7             | 37.7                 |
 +--------------+--------+-------------------+----------------------+
-| ``clk``      | FF     | 291.0             | 37.3                 |
+| ``clk``      | FF     | 291.3             | 37.9                 |
 +--------------+--------+-------------------+----------------------+
-| ``ring_clk`` | SS     | 132.5             | 3.9                  |
+| ``ring_clk`` | SS     | 132.7             | 3.9                  |
 +--------------+--------+-------------------+----------------------+
-| ``ring_clk`` | TT     | 93.9              | 3.9                  |
+| ``ring_clk`` | TT     | 94.0              | 3.8                  |
 +--------------+--------+-------------------+----------------------+
-| ``ring_clk`` | FF     | 72.9              | 3.9                  |
+| ``ring_clk`` | FF     | 72.9              | 3.8                  |
 +--------------+--------+-------------------+----------------------+
 
 The chip's clock tree must therefore treat an instance's ``clk`` pin as a sink
@@ -353,27 +353,29 @@ credit turnaround that the parser must keep is given in section 5.3.
 -------------------------
 
 The budgets hold for a ``BUFx4_ASAP7_75t_R`` driving every input, the clocks
-included, and a load of 10 fF on every output. Sign-off of run C3 met every
+included, and a load of 10 fF on every output. Sign-off of run C4 met every
 path in both modes at every corner, as the following table gives.
 
 +------------------------------+----------+----------+----------+
 | Check                        | SS (ps)  | TT (ps)  | FF (ps)  |
 +==============================+==========+==========+==========+
-| Setup, ``func``              | +7.2     | +175.3   | +266.9   |
+| Setup, ``func``              | +5.3     | +178.0   | +267.9   |
 +------------------------------+----------+----------+----------+
-| Hold, ``func`` and ``shift`` | +30.5    | +14.8    | +6.5     |
+| Hold, ``func`` and ``shift`` | +29.8    | +16.4    | +6.3     |
 +------------------------------+----------+----------+----------+
-| Setup, ``shift``             | +642.7   | +754.9   | +816.6   |
+| Setup, ``shift``             | +644.2   | +755.9   | +817.3   |
 +------------------------------+----------+----------+----------+
-| Removal, ``shift``           | +79.4    | +44.4    | +27.9    |
+| Removal, ``shift``           | +78.2    | +44.1    | +27.6    |
 +------------------------------+----------+----------+----------+
 
 Paths that start or end at a macro are timed on the macros' typical view with
 a 10% derate, so their slack is an estimate. The worst setup path in mode
-``func`` starts at ``upd_data`` at every corner and ends at the update port's
-input register, so the update budget of section 4.2 is the one with the least
-margin. The worst hold path at FF is internal, from a held field of the update
-port into the scan input of one of its input registers.
+``func`` is internal at SS, from the forwarding stage's policer window
+register into the policer's rate register. At TT and FF it starts at
+``upd_data`` and ends at the update port's input register, so among the
+interfaces the update budget of section 4.2 has the least margin. The worst
+hold path at FF is internal, from the ingress port register into an ingress
+queue entry.
 
 5. Clocks and resets
 ====================
@@ -396,7 +398,7 @@ Register accesses cross between the clocks through a four-phase handshake with
 two-stage synchronizers inside the block, so the chip needs no relation
 between the two clocks. The crossing needs ``clk`` to be at least as fast as
 ``ring_clk``, which holds in both modes. The clock-pin slew inside the block
-was 35.9 ps at TT in run C3 (limit 60 ps).
+was 33.9 ps at TT in run C4 (limit 60 ps).
 
 5.2 Resets
 ----------
@@ -453,7 +455,7 @@ descriptors issue again.
 
 Forwarding samples every verdict at most 12 cycles after the edge that sampled
 its descriptor, and the verdict has no back-pressure. The testbench measured
-12 cycles at most over its twelve runs (run C3). The sender's turnaround,
+12 cycles at most over its twelve runs (run C4). The sender's turnaround,
 from a cycle with ``desc_credit`` high to the cycle in which it drives the
 descriptor that spends the credit, must be at most 3 cycles for the full 450
 Mpps and at most 5 cycles to carry 297.6 Mpps of minimum-size packets at 200G.
@@ -497,7 +499,7 @@ table gives.
 
 In mode ``shift`` every flop but the four reset synchronizer flops is on one
 of 32 chains from ``scan_in[i]`` to ``scan_out[i]``, each in one clock domain.
-The following table gives the chains of run C3, as the scan shift simulation
+The following table gives the chains of run C4, as the scan shift simulation
 on its final netlist found them.
 
 +--------------------+--------------+------------------------+----------+
@@ -544,14 +546,14 @@ under the footprint of each bump that overlaps the core, with the footprint
 taken as a 16 um square. Until the package fixes the lattice, a VSS bump is
 centred 9 um east and 9 um south of the core's south-east corner, at (251.838,
 -6.840) um, which is the offset at which the hand model of the grid finds the
-largest drop. This puts 12 VDD and 12 VSS bumps over the core of run C3,
+largest drop. This puts 12 VDD and 12 VSS bumps over the core of run C4,
 with 144 VDD and 135 VSS feed points. A smaller footprint or another offset is
 covered by the hand model only.
 
 8.2 Drop and power
 ------------------
 
-The following table gives the static drop of run C3 at SS (0.63 V), with
+The following table gives the static drop of run C4 at SS (0.63 V), with
 ideal supplies at the feed points, against the limit of 2.5% on each rail. The
 drops of the chip's grid and package add to these, so the last column is what
 is left to the chip on the same limit. The worst VDD point lies near (219.6,
@@ -564,11 +566,11 @@ core.
 +=======+============+===========+=====================+==================+
 | VDD   | 9.19       | 1.46      | 58%                 | 1.04% (6.56 mV)  |
 +-------+------------+-----------+---------------------+------------------+
-| VSS   | 7.68       | 1.22      | 49%                 | 1.28% (8.07 mV)  |
+| VSS   | 7.65       | 1.21      | 49%                 | 1.29% (8.10 mV)  |
 +-------+------------+-----------+---------------------+------------------+
 
-The power of one instance on the testbench's sustained workload is 51.8 mW at
-SS (run C3), or 82.2 mA on each rail, and 414 mW for the eight instances.
+The power of one instance on the testbench's sustained workload is 51.9 mW at
+SS (run C4), or 82.4 mA on each rail, and 415 mW for the eight instances.
 The power and the drop are estimates, because the macros' power is only what
 their typical Liberty and the counts of 4 mW for each 256x256 macro and 2.5 mW
 for each 256x128 macro state, and because the activity comes from a simulation
@@ -593,7 +595,7 @@ plans.
 9.2 Surviving mutants
 ---------------------
 
-The sign-off of run C3 caught 29 of 30 mutants and 19 of 20 control mutants.
+The sign-off of run C4 caught 29 of 30 mutants and 19 of 20 control mutants.
 The testbench covers all 522 lines of the RTL and 210 of its 213 branches
 (98.6%). The two surviving mutants cannot be seen in the testbench's runs, for
 the reasons in the following table.
@@ -616,28 +618,17 @@ the reasons in the following table.
 |                                | the same, so no testbench run shows the order  |
 +--------------------------------+------------------------------------------------+
 
-9.3 Open sign-off items
------------------------
+9.3 Sign-off
+------------
 
-The sign-off of run C3 gave SIGNOFF FAIL: 27 checks passed, one failed, and
-six had nothing to judge. The following table gives the check that failed,
-under the key that a row of ``signoff/pending`` takes for it. The pending file
-and the README hold the current state.
+The sign-off of run C4 gave SIGNOFF PASS: 28 checks passed, and six had
+nothing to judge (frozen, antenna, rebuilt, levels, faults, and record, which
+wrote the run's figures). ``signoff/pending`` is empty. The project's own
+checks of ``make signoff`` all passed on the same database. Run C4 was one
+``make signoff`` from an empty build folder, so every stage, the ECO and the
+views come from that command.
 
-+--------------------+------------------------------+------------------------------------+
-| Key                | Figure (run C3)              | Cause                              |
-+====================+==============================+====================================+
-| ``sav:electrical`` | 1 pin over the 320 ps slew   | The report names the pin only. In  |
-|                    | limit at SS, in both modes,  | the routed database its net runs   |
-|                    | 322.9 ps at pin D of         | from the long-net buffer           |
-|                    | ``u_passthru.east_q[432]``.  | ``wire14202`` (BUFx10) over about  |
-|                    | Under the limit at TT        | 250 um of wire to the second       |
-|                    | (316.1 ps) and FF (worst pin | egress bus stage, between pins     |
-|                    | 313.0 ps)                    | about 95 um apart, with a detour   |
-|                    |                              | north into the logic band          |
-+--------------------+------------------------------+------------------------------------+
-
-The pin is internal, and no port is over the limit. The project's own checks
-of ``make signoff`` all passed on the same database, and ``make signoff``
-failed on this check alone. Run C3 was one ``make signoff`` from an empty
-build folder, so every stage, the ECO and the views come from that command.
+The routed database missed setup at SS by 65.4 ps and hold at FF by 1.5 ps
+before the ECO. The ECO swaps threshold flavours only, with the same wires:
+205 cells, among them ten clock cells whose swaps met hold at FF by moving
+clock latency. The views are written from the database after the ECO.

@@ -1036,8 +1036,8 @@ estimate.
 
 At ``WINDOW_DEPTH`` = 7, synthesis gives 42,954 cells: 10,342 flops, 36
 clock gates, 28,535 logic cells and 4,009 buffers, which the floorplan
-stage removes. The routed block of run C3 (back-end run record, section
-14) holds 60,794 cells, 41.5% more than synthesis, not the 20% assumed
+stage removes. The routed block of run C4 (back-end run record, section
+15) holds 60,932 cells, 41.9% more than synthesis, not the 20% assumed
 above. The following table gives the cells that each stage adds, read from
 the routed database by the flow's cell-origin report.
 
@@ -1059,16 +1059,16 @@ the routed database by the flow's cell-origin report.
 | Other repair in the clock tree and        | 1,356   | 191.4     |
 | routing stages                            |         |           |
 +-------------------------------------------+---------+-----------+
-| Long-net buffers                          | 373     | 43.5      |
+| Long-net buffers                          | 511     | 59.6      |
 +-------------------------------------------+---------+-----------+
-| Total                                     | 60,794  | 9,643.3   |
+| Total                                     | 60,932  | 9,659.4   |
 +-------------------------------------------+---------+-----------+
 
 Hold delay cells make up most of the difference: the 10,338 scan flops
 give as many short scan-input paths, and the SRAMs' clock pins and the
 port registers' early and late clocks add hold work on functional paths.
 The outline was fixed from the synthesized area (section 9), so the larger
-count raises the routed utilization to 58.6% from the 48% of the
+count raises the routed utilization to 58.7% from the 48% of the
 floorplan. The window depth stays at 7.
 
 13. RTL freeze

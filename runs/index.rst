@@ -434,6 +434,39 @@ tool's lines, the diagnosis and the fix.
      - 0
      - 9,643
      - backend.rst, section 14
+   * - X5
+     - 778e917
+     - routing stage of 038d10a on C3's clock tree database, ECO (trial)
+     - 7
+     - -65.4
+     - -262
+     - -1.5
+     - 0
+     - 0
+     - 9,659
+     - backend.rst, section 15
+   * - C4
+     - 778e917
+     - make signoff, empty build folder (routed database)
+     - 7
+     - -65.4
+     - -262
+     - -1.5
+     - 0
+     - 0
+     - 9,659
+     - backend.rst, section 15
+   * - C4
+     - 778e917
+     - make signoff, empty build folder (after the ECO, sign-off)
+     - 7
+     - +5.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 9,659
+     - backend.rst, section 15
 
 Area is the macro and cell area reported by synthesis for S1, the
 standard-cell area at global placement, before scan stitching, for the P
@@ -448,6 +481,8 @@ rows give sign-off's slack. The synthesis slack of S1 is an estimate with
 ideal clocks and no wires. X2, X3 and X4 stopped before detailed routing:
 their figures are the routing stage's on its repaired global route (X3's
 area is its cell area there), and EX1 is X1's ECO signed off (not
-recorded). C3's first row is sign-off's slack on its routed database
-before the ECO (``--only slack,electrical``), its second the recorded run
-of ``make signoff``.
+recorded). C3's and C4's first rows are sign-off's slack on their routed
+databases before the ECO (``--only slack,electrical``), their second the
+recorded run of ``make signoff``. X5's row is sign-off's slack on its
+routed database, with its routing stage's cell area; its ECO'd database passed slack and electrical in a
+sign-off run of those two checks (not recorded), like C4's.

@@ -10,62 +10,60 @@ check every two cycles at 900 MHz. The host installs subscribers through a
 ring. The packet buffer's 544-bit egress bus crosses the block through two
 pipeline stages. The block is built flat in ASAP7 on a seven-metal stack
 (M1 to M7) with six SRAM macros; the chip places eight copies
-(`doc/integration.rst`).
+(Benitoite-SAV integration datasheet).
 
-![Layout of run C3: placed cells by class, the six macros in the south band with the channels between the pairs](runs/sav_layout.png)
+![Layout of run C4: placed cells by class, the six macros in the south band with the channels between the pairs](runs/sav_layout.png)
 
-The picture is drawn from the GDS of run C3 by `flow/layout_image.py`:
+The picture is drawn from the GDS of run C4 by `flow/layout_image.py`:
 standard cells by class (logic blue, flops amber, filler grey), the six
 SRAM macros as labelled boxes in the south band, and the channels between
 the mirrored pairs; the supply mesh is left out.
 
 ## Status
 
-Not signed off. Run C3, `make signoff` from an empty build folder in a
-fresh clone of commit e372886 (the release 1.0 commit), gave **SIGNOFF
-FAIL: 27 checks passed, electrical failed** on one pin, 322.9 ps of slew
-at SS against the limit of 320 ps; every own check passed
-(all nine, in 3 h 9 min for the whole make). The release run on the same build (`signoff run
-signoff/sav.toml --release`) gave SIGNOFF FAIL, 28 passed (the
-record check too), failed: electrical, on the same pin. The electrical item is now
-listed in `signoff/pending` with its figure and cause; a sign-off run with
-that row was not run. Release 1.0 is therefore not signed off; it is handed over from
-C3's routed database with the views that `make views` builds
-(`doc/integration.rst`).
+**Signed off.** Run C4, `make signoff` from an empty build folder in a
+fresh clone of commit 9717dc1 (release 1.1), gave **SIGNOFF PASS: 28
+checks passed** (frozen, antenna, rebuilt, levels and faults had nothing
+to judge; record wrote the run's figures), and every own check passed (all nine), in 3 h 19 min
+for the whole make (exit 0). The release run on the same
+build (`signoff run signoff/sav.toml --release`) gave SIGNOFF PASS, 29
+passed (the record check too). Release 1.1 is handed over from C4's signed database
+with the views that `make views` builds (Benitoite-SAV integration
+datasheet). Release 1.0 (commit e372886, run C3) was not signed off.
 
-The figures below and `runs/signoff.csv` come from C3's recorded sign-off
-run. This README, the datasheet, the run records and `signoff/pending`
-were brought to C3's figures at later commits that change no RTL,
-constraint, flow or script file.
+The figures below and `runs/signoff.csv` come from C4's recorded sign-off
+run. This README, the datasheet and the run records were brought to C4's
+figures at later commits that change no RTL, constraint, flow or script
+file.
 
 ## Targets
 
-Figures of run C3: `make signoff SIGNOFF_FLAGS="-j 10 --record"` from an empty build folder in a fresh
-clone of commit e372886, whose sign-off run was recorded (`runs/signoff.csv`,
-run record `runs/backend.rst`, section 14).
+Figures of run C4: `make signoff SIGNOFF_FLAGS="-j 10 --record"` from an
+empty build folder in a fresh clone of commit 9717dc1, whose sign-off run
+was recorded (`runs/signoff.csv`; back-end run record, section 15).
 
-| Target                                   | Required                 | Measured in C3                             |
+| Target                                   | Required                 | Measured in C4                             |
 |------------------------------------------|--------------------------|--------------------------------------------|
-| Core clock, SS, 5% OCV, 33 ps setup uncertainty | 900 MHz, slack >= 0 | +7.2 ps (met; -49.1 ps routed, before the ECO) |
-| Setup at TT and FF, `func`               | slack >= 0               | +175.3, +266.9 ps                          |
-| Hold at SS, TT and FF, `func` and `shift` | slack >= 0              | +30.5, +14.8, +6.5 ps (FF -1.3 ps before the ECO) |
-| Setup in `shift`                         | slack >= 0               | +642.7 ps at SS                            |
-| Removal in `shift`                       | slack >= 0               | +79.4, +44.4, +27.9 ps                     |
+| Core clock, SS, 5% OCV, 33 ps setup uncertainty | 900 MHz, slack >= 0 | +5.3 ps (met; -65.4 ps routed, before the ECO) |
+| Setup at TT and FF, `func`               | slack >= 0               | +178.0, +267.9 ps                          |
+| Hold at SS, TT and FF, `func` and `shift` | slack >= 0              | +29.8, +16.4, +6.3 ps (FF -1.5 ps before the ECO) |
+| Setup in `shift`                         | slack >= 0               | +644.2 ps at SS                            |
+| Removal in `shift`                       | slack >= 0               | +78.2, +44.1, +27.6 ps                     |
 | Ring clock                               | 100 MHz                  | met in both modes at every corner          |
-| Port registers' clock latency            | within 55.6 ps of the mean of all the clock's registers | 35.6, 34.9, 37.3 ps at SS, TT, FF |
-| Clock-pin slew at TT                     | at most 60 ps            | 35.9 ps                                    |
-| Data and clock-tree slew                 | at most 320 ps           | **not met**: 1 pin at 322.9 ps at SS (none at TT and FF) |
+| Port registers' clock latency            | within 55.6 ps of the mean of all the clock's registers | 39.7, 37.7, 37.9 ps at SS, TT, FF |
+| Clock-pin slew at TT                     | at most 60 ps            | 33.9 ps                                    |
+| Data and clock-tree slew                 | at most 320 ps           | 305.1 ps at SS, 287.7 at TT, 278.3 at FF (worst pin) |
 | Port budgets, derates and exceptions     | as locked                | sdc, constrained, exceptions pass          |
 | Verdict latency                          | at most 12 cycles        | 12                                         |
 | Pass-through latency                     | exactly 2 cycles         | 2                                          |
 | Check rate with updates waiting          | at least 421.8 Mpps      | 421.9 Mpps                                 |
-| Outline (locked goal)                    | 37,100 to 37,900 um2     | 37,506.7 um2 (1.600:1), 58.6% utilized routed |
+| Outline (locked goal)                    | 37,100 to 37,900 um2     | 37,506.7 um2 (1.600:1), 58.7% utilized routed |
 | Scan chains                              | 32, at most 500 flops    | 31 of 328 or 329 (clk), 1 of 140 (ring_clk); shift simulation passes on the final netlist |
-| SLVT share                               | at most 25%              | 2.6% (ECO report; own check passes)        |
-| Size                                     | about 50,000 cells       | 42,954 synthesized, 60,794 after routing and the ECO (cell table: `runs/backend.rst`, section 14) |
-| Power, bench workload                    | (grid sized for 45 mW)   | 51.8 mW (estimate: typical-only SRAM views) |
-| Static IR drop per rail, bumps as sources | at most 2.5%            | 1.46% VDD, 1.22% VSS                       |
-| DRC, LVS, routing                        | clean                    | pass (no marker outside the kit's stock rules; 0 shorts, 0 of 63,032 nets open) |
+| SLVT share                               | at most 25%              | 2.6% (own check passes)                    |
+| Size                                     | about 50,000 cells       | 42,954 synthesized, 60,932 after routing and the ECO (cell table: back-end run record, section 15) |
+| Power, bench workload                    | (grid sized for 45 mW)   | 51.9 mW (estimate: typical-only SRAM views) |
+| Static IR drop per rail, bumps as sources | at most 2.5%            | 1.46% VDD, 1.21% VSS                       |
+| DRC, LVS, routing                        | clean                    | pass (no marker outside the kit's stock rules; 0 shorts, 0 of 63,170 nets open) |
 | Gate-level simulation, equivalence, RTL comparison, crossings, structure | pass | pass              |
 | No shape above M7                        | none                     | own check passes on the GDS and the abstract |
 | Mutants caught                           | 26 of 30, 14 of 20       | 29 of 30, 19 of 20                         |
@@ -73,31 +71,29 @@ run record `runs/backend.rst`, section 14).
 
 ## Open
 
-- Electrical (`signoff/pending`): one pin over the slew limit in C3,
-  322.9 ps at SS at `u_passthru.east_q[432]/D`. Its net, a pass-through bus
-  bit from a BUFx10 SLVT in the prefix channel to the east stage column,
-  has 95 um between pins and was routed over 249.6 um round the macro
-  band; no faster flavour of its driver exists, and the routing stage's
-  long-net step did not take the net. The cause of the class: over the
-  macros M6 is the only horizontal layer, and nets between the band's
-  channels that do not fit there are routed round through the logic band
-  (130 of 2,033 such nets in E11c). Closing it needs the repeaters of
-  those nets, the bus's among them, planned on their route before
-  detailed routing (`runs/backend.rst`, section 14).
-- Timing from the routing stage: C3 routed at -49.1 ps of setup at SS and
-  -1.3 ps of hold at FF; the ECO's threshold swaps took them to +7.2 and
-  +6.5 ps. The aim of about -20 ps before the ECO is not met.
-- Cells: 60,794 against about 50,000 planned; hold cells are 12,241 of
-  them (cell table in `runs/backend.rst`, section 14).
+Nothing is listed in `signoff/pending`. Open against the plan:
+
+- Timing from the routing stage: C4 routed at -65.4 ps of setup at SS
+  and -1.5 ps of hold at FF; the ECO's threshold swaps took them to +5.3
+  and +6.3 ps. The aim of about -20 ps and hold met before the ECO is not
+  met. The worst paths end at the compare stage's reason register; the
+  causes measured on earlier runs (data-net RC on long nets kept on M2
+  and M3, clock-net RC against the clock tree stage's estimate) are not
+  fixed (back-end run record, sections 14.2 and 15.5).
+- Hold at FF after the ECO rests on ten swaps of clock cells, which move
+  clock latency, where a fix in the data path is preferred.
+- Cells: 60,932 against about 50,000 planned; hold cells are 12,241 of
+  them, and no step recovers the ones with spare delay.
 - Two mutants survive: a compare of the counter read select that ignores
   address bit 8, whose effect shows only after 2^16 or 2^24 counts, and
   an inverted bit of the refresh set pointer, which changes only the order
-  of refreshes (`doc/integration.rst`, section 9.2).
+  of refreshes (Benitoite-SAV integration datasheet, section 9.2).
 
 Closed: the RTL (frozen at commit 778e917), the testbench, the models,
-the flow to GDS and views by make, the constraints of both modes, and
-every other check of sign-off and every own check in run C3. `make ci`
-passes.
+the flow to GDS and views by make, the constraints of both modes, every
+check of sign-off and every own check in run C4, and the electrical class
+that C3 left open (a second long-net pass on the final global route,
+back-end run record, section 15). `make ci` passes.
 
 ## Building
 
@@ -134,4 +130,4 @@ also needs rumur.
 | `scripts/`    | Own checks for targets that sign-off does not measure, probes   |
 | `signoff/`    | Sign-off configuration, locked limits, open items (`pending`)   |
 | `doc/`        | Specification, interface, integration datasheet, design review, models (reST) |
-| `runs/`       | Table of runs, run records, layout picture, recorded figures    |
+| `runs/`       | Table of runs, run records (the back-end run record is `backend.rst`), layout picture, recorded figures |
