@@ -193,7 +193,7 @@ ci-floorplan: ci-flow
 	@tail -n 5 $(LOGS)/check_floorplan.log
 
 # The floorplan check on a copy of the placed database with a mirrored macro
-# and a moved pin, on which it must fail
+# and two moved pins, on which it must fail
 ci-floorplan-negative: ci-floorplan
 	$(call openroad_run,scripts/check_floorplan_negative.tcl,$(SAV_DIR)/4_place.odb,check_floorplan_negative)
 	@tail -n 1 $(LOGS)/check_floorplan_negative.log

@@ -8,7 +8,7 @@
 # it sources, the constraints or its input database changes.
 
 KLAYOUT        ?= klayout
-ROUTE_THREADS  ?= 8
+ROUTE_THREADS  ?= 10
 
 CTS_SCRIPT      = flow/cts.tcl
 ROUTE_SCRIPT    = flow/route.tcl

@@ -44,6 +44,11 @@ set signoff_corners {slow SS fast FF}
 # least 5 ps remain at FF for the SRAMs' typical-only views.
 set setup_target   5
 set hold_target    6
+
+# Hold is met on the data path alone: a swap of a clock buffer or gate for
+# hold moves the clock of every register below it, which the tree's
+# balance does not allow for (set to 1 to let the hold steps swap them)
+set hold_clock_swaps 0
 set swap_rounds    12
 set slvt_ceiling   0.25
 
@@ -633,6 +638,9 @@ set capture_swaps 0
 set capture_undone 0
 set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 50 \
              -endpoint_path_count 1 -slack_max $hold_target -sort_by_slack]
+if {!$hold_clock_swaps} {
+  set paths {}
+}
 set leaves {}
 foreach path $paths {
   set pin [get_property $path endpoint]
@@ -768,7 +776,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
     if {$twin ne "NULL"} {
       lappend candidates [list [$inst getName] [list $twin]]
     }
-    if {[[$inst getMaster] isSequential]} {
+    if {$hold_clock_swaps && [[$inst getMaster] isSequential]} {
       set clock_pin [$inst findITerm CLK]
       if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
         foreach buffer [exclusive_clock_chain [$clock_pin getNet]] {
@@ -788,7 +796,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
     # clocks, so a swap stands only where the port registers' largest
     # distance from sign-off's mean stays within port_skew_limit
     set clock_pin [$capture findITerm CLK]
-    set net [expr {$clock_pin eq "NULL" ? "NULL" : [$clock_pin getNet]}]
+    set net [expr {$clock_pin eq "NULL" || !$hold_clock_swaps ? "NULL" : [$clock_pin getNet]}]
     for {set level 0} {$level < 8 && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {incr level} {
       set buffer [[$net getFirstOutput] getInst]
       set master_name [[$buffer getMaster] getName]

@@ -158,6 +158,7 @@ set region [dict create \
   {east logic}     [format "right:%.3f-%.3f"  $band_top $y_high] \
   {east band}      [format "right:%.3f-%.3f"  $margin $band_top] \
   {north all}      [format "top:%.3f-%.3f"    $margin $x_high] \
+  {north middle}   [format "top:%.3f-%.3f"    [expr {($die_w - $clock_pin_span) / 2}] [expr {($die_w + $clock_pin_span) / 2}]] \
   {south east_end} [format "bottom:%.3f-%.3f" [expr {$x_high - $south_pin_span}] $x_high]]
 
 foreach {pattern edge part} $pin_plan {

@@ -11,7 +11,7 @@ source flow/backend_util.tcl
 # ----------------------------------------------------------------------------
 
 set sdc_func       [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/sav_func.sdc"}]
-set route_threads  [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+set route_threads  [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 10}]
 
 # Margins over the global-route estimates. Run R3 lost 16 ps of setup at
 # SS and 15 ps of hold at FF, on short scan-input paths, from the repaired

@@ -54,7 +54,7 @@ set pin_plan {
   pt_in*      west   band
   vrd_*       east   logic
   pt_out*     east   band
-  clk         north  all
+  clk         north  middle
   rst_n       north  all
   upd_*       north  all
   ring_*      south  east_end
@@ -62,6 +62,9 @@ set pin_plan {
   test_mode   south  east_end
 }
 set south_pin_span       48.0
+# The clock port stands over the middle of the die, where its tree's
+# trunk runs straight down to the centre of the registers
+set clock_pin_span       16.0
 set pin_layer_hor        M4
 set pin_layer_ver        M5
 

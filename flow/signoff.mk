@@ -243,3 +243,22 @@ cell-origin: | $(FINAL_ODB) $(VIEWS_DIR)/sav_fast.lib
 	    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/cell_origin.tcl \
 	    > $(SAV_DIR)/reports/cell_origin.rpt 2>&1 || (tail -n 20 $(SAV_DIR)/reports/cell_origin.rpt; exit 1)
 	@echo "cells by origin in $(SAV_DIR)/reports/cell_origin.rpt"
+
+# ----------------------------------------------------------------------------
+# Clock trees (a report, not a check)
+# ----------------------------------------------------------------------------
+
+.PHONY: clock-report
+
+# Latency, skew and depth of each clock tree of the signed database in the
+# functional mode, at each corner on the views' SPEF
+clock-report: | $(FINAL_ODB) $(VIEWS_DIR)/sav_fast.lib
+	@mkdir -p $(SAV_DIR)/reports
+	@for corner in $(TIMING_CORNERS); do \
+	  $(call openroad_check,scripts/clock_report.tcl,CHECK_DESIGN=$(FINAL_ODB) \
+	    CHECK_SPEF=$(VIEWS_DIR)/sav_$$corner.spef CHECK_MODE=func \
+	    CHECK_SDC=$(SDC_FUNC) CHECK_CORNER=$$corner) \
+	    > $(SAV_DIR)/reports/clock_report_$$corner.rpt 2>&1 \
+	    || { tail -n 20 $(SAV_DIR)/reports/clock_report_$$corner.rpt; exit 1; }; \
+	  echo "clock trees at $$corner in $(SAV_DIR)/reports/clock_report_$$corner.rpt"; \
+	done

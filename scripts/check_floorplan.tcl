@@ -342,6 +342,7 @@ foreach bterm [$block getBTerms] {
     logic    {expr {$y >= $band_top}}
     band     {expr {$y <= $band_top}}
     east_end {expr {$x >= $east_span}}
+    middle   {expr {abs(2 * $x - [$die xMin] - [$die xMax]) <= $clock_pin_span * $dbu}}
     default  {expr {1}}
   }]
   if {$side ne $edge || !$in_part} {

@@ -41,10 +41,19 @@ place_pin \
   -pin_size [list [expr {double([$pin_box dx]) / $dbu}] [expr {double([$pin_box dy]) / $dbu}]] \
   -force_to_die_boundary
 
+# The clock port moved from the middle of the north edge to its east end
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+place_pin \
+  -pin_name clk \
+  -layer    $pin_layer_ver \
+  -location [list [expr {double([$die xMax]) / $dbu - 10.0}] [expr {double([$die yMax]) / $dbu}]] \
+  -pin_size [list [expr {double([$pin_box dx]) / $dbu}] [expr {double([$pin_box dy]) / $dbu}]] \
+  -force_to_die_boundary
+
 write_db $bad_db
 
 # ----------------------------------------------------------------------------
-# The check must fail and name both faults
+# The check must fail and name every fault
 # ----------------------------------------------------------------------------
 
 set ::env(CHECK_DB) $bad_db
@@ -54,6 +63,7 @@ puts $output
 set expected {
   "session pair is R0 and R0, not MY and R0"
   "port desc_valid is on the east edge"
+  "planned north middle"
 }
 set missing {}
 foreach message $expected {
@@ -67,4 +77,4 @@ if {!$status} {
 if {[llength $missing] > 0} {
   utl::error CHK 11 "The floorplan check missed: [join $missing {; }]"
 }
-puts "Negative test passed: the floorplan check failed on both planted faults."
+puts "Negative test passed: the floorplan check failed on every planted fault."

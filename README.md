@@ -21,20 +21,21 @@ the mirrored pairs; the supply mesh is left out.
 
 ## Status
 
-**Signed off.** Run C4, `make signoff` from an empty build folder in a
-fresh clone of commit 9717dc1 (release 1.1), gave **SIGNOFF PASS: 28
-checks passed** (frozen, antenna, rebuilt, levels and faults had nothing
-to judge; record wrote the run's figures), and every own check passed (all nine), in 3 h 19 min
-for the whole make (exit 0). The release run on the same
-build (`signoff run signoff/sav.toml --release`) gave SIGNOFF PASS, 29
-passed (the record check too). Release 1.1 is handed over from C4's signed database
-with the views that `make views` builds (Benitoite-SAV integration
-datasheet). Release 1.0 (commit e372886, run C3) was not signed off.
+**The head of main is not signed off.** Release 1.1 (commit 9717dc1, run
+C4) is the signed release: `make signoff` from an empty build folder in a
+fresh clone gave **SIGNOFF PASS: 28 checks passed** (frozen, antenna,
+rebuilt, levels and faults had nothing to judge; record wrote the run's
+figures), every own check passed (all nine), and the release run
+(`signoff run signoff/sav.toml --release`) gave SIGNOFF PASS, 29 passed.
+Release 1.1 is handed over from C4's signed database with the views that
+`make views` builds (Benitoite-SAV integration datasheet). Release 1.0
+(commit e372886, run C3) was not signed off.
 
-The figures below and `runs/signoff.csv` come from C4's recorded sign-off
-run. This README, the datasheet and the run records were brought to C4's
-figures at later commits that change no RTL, constraint, flow or script
-file.
+Since 9717dc1 the `clk` tree is built from the locations of its clock
+pins (`flow/clock_tree.tcl`), the clock port stands at the middle of the
+north edge, the clock tree stage no longer repairs hold, and the ECO no
+longer swaps clock cells for hold (specification, section 8.3). No clean
+run of these changes has passed yet; the figures below are C4's.
 
 ## Targets
 
