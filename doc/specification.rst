@@ -560,18 +560,84 @@ Sign-off times them.
 8.3 Clock tree
 --------------
 
-Each clock has one register tree, built from the port with the clock gates as
-its inner nodes. The tree builder would put the six macro clock pins on a tree
-of their own, balanced apart from the registers, and their arrival could then
-differ widely from that of the registers that launch their address and data.
-The flow therefore disconnects the macro clock pins before the tree is built
-and joins each to the register tree after it, at a leaf buffer next to its
-channel. Hold at the macro inputs is then fixed by the buffers of section 9.3.
+Each clock is distributed from its port by a trunk to a centre, and below the
+centre by a tree that is built from the locations of its clock pins
+(``flow/clock_tree.tcl``). The centre is the middle of the bounding box of the
+clock's register clock pins, moved off the macros to the nearest point that
+lies on none. For ``clk`` that middle falls where the session and prefix
+macros abut, and the centre moves to (121.9, 89.2) um at the foot of the
+logic band. The ``clk`` port stands at the middle of the north edge (within
+8 um of the die's middle), so the trunk is one straight net of about 62 um. The following table gives the cells that a
+``clk`` register passes from the port.
 
-The platform estimates clock wires at 51.4 ohm/um, while M5 has 19.3 ohm/um
-(the platform's setRC.tcl). The clock nets are routed on M5, with M4 for
-horizontal runs, at double width and spacing, and the tree is built and
-repaired with the M5 estimate, so that the estimate matches the routed tree.
++-------+-------------------------------+--------------------------+-----------------------------------+
+| Level | Cell                          | Placed                   | Drives                            |
++=======+===============================+==========================+===================================+
+| 1     | Port buffer, ``BUFx24`` SLVT  | At the port              | The centre buffer                 |
++-------+-------------------------------+--------------------------+-----------------------------------+
+| 2     | Centre buffer, ``BUFx24``     | At the centre            | The 36 clock gates and the root   |
+|       | SLVT                          |                          | buffer                            |
++-------+-------------------------------+--------------------------+-----------------------------------+
+| 3     | Clock gate, ``ICGx5`` SLVT,   | At the centre            | Its first-level branches          |
+|       | or root buffer, ``BUFx24``    |                          |                                   |
+|       | SLVT                          |                          |                                   |
++-------+-------------------------------+--------------------------+-----------------------------------+
+| 4     | First-level branch,           | Centroid of its part of  | Second-level buffers              |
+|       | ``BUFx24`` SLVT               | the group                |                                   |
++-------+-------------------------------+--------------------------+-----------------------------------+
+| 5     | Second-level buffer,          | Centroid of its part     | Leaf buffers                      |
+|       | ``BUFx16f`` SLVT              |                          |                                   |
++-------+-------------------------------+--------------------------+-----------------------------------+
+| 6     | Leaf buffer, ``BUFx12`` SLVT  | Centroid of its leaf     | At most 16 register clock pins,   |
+|       |                               |                          | within 24 um of half perimeter    |
++-------+-------------------------------+--------------------------+-----------------------------------+
+
+The registers of one clock gate, and the free-running registers, form a group.
+A group's clock pins are cut in two at the median across the longer side of
+their bounding box, and each part again, until a part holds at most 16 pins.
+The cuts are shared out over levels 4 to 6, the top level taking the fewest,
+because its wires are the longest. A leaf whose pins span more than 24 um of
+half perimeter is cut again under the same parent, so a sparse group gets
+more leaves but no more levels. The free-running group of 2,085 registers
+takes 2, 3 and 3 cuts (4 first-level branches, 32 second-level buffers and
+at least 256 leaves), a window entry of 521 registers 2, 2 and 2, and a
+rate profile of 80 registers 1, 1 and 1. Every ``clk`` register therefore
+passes the same six cells of levels 1 to 6, gated or free-running, and the
+pad buffers of its branch.
+
+The clock gates are instantiated in the RTL as ``ICGx1`` (section 8.2) and are
+upsized to ``ICGx5``, because each drives up to four branches that reach across
+the die. They are placed at the centre, so that every group starts from the
+same point.
+
+A group whose registers lie near the centre reaches them sooner than one that
+spans the die. Each first-level branch whose latest register is more than
+20 ps earlier than the latest branch of its clock in the first round
+therefore takes a pad buffer (``BUFx12`` SLVT, like the tree, so that the
+balance holds from SS to FF) in front of it, in up to six rounds, on
+placement estimates at SS. The target stays at the first round's latest
+branch, since a pad overshoots by up to its delay less the tolerance. The
+parts below one branch differ in reach, so the balance leaves their spread
+(trial K7 in the back-end run record, section 16).
+
+Each macro's clock pin (25 fF) gets a leaf buffer of its own beside the pin,
+fed from the parent of the nearest leaf of the free-running registers, so it
+passes as many cells as the registers and is never behind a clock gate. ``ring_clk`` is built the same way with a ``BUFx12`` port
+buffer, centre and root buffer and two levels, and is balanced on its own.
+
+No register is clocked early or late on purpose. The clock tree stage
+repairs no hold. The routing stage repairs hold on the global route, so that
+the repair sees the tree's wires.
+
+The tree is built and balanced with the M5 estimate, 19.3 ohm/um, in place of
+the platform's clock estimate of 51.4 ohm/um (the platform's setRC.tcl). The
+clock nets are routed on M4 to M7, and on C4's routed extraction the
+registers' latest arrival was 3.6% over this estimate (664.0 against
+641.2 ps). On C4's placement with the port moved (trial K7), the tree put
+the ``clk`` registers at 320.3 to 377.8 ps at SS on placement estimates, a
+skew of 57.5 ps (47.3 ps at FF), with 20.5 ps of clock-pin slew at worst.
+The targets for the routed and extracted tree at SS are a latest register at
+most 400 ps after the port and a skew of at most 80 ps.
 
 8.4 Register crossing
 ---------------------
@@ -753,8 +819,9 @@ north and south, both at a 0.048 um pitch).
 +-------+----------------------+-------+------------+---------+--------+----------+
 | East  | ``pt_out``           | 544   | Macro band | 84.00   | 1,750  | 3.2      |
 +-------+----------------------+-------+------------+---------+--------+----------+
-| North | ``clk``, ``rst_n``,  | 324   | Whole edge | 249.05  | 5,188  | 16       |
-|       | ``upd_*``            |       |            |         |        |          |
+| North | ``rst_n``, ``upd_*`` | 323   | Whole edge | 249.05  | 5,188  | 16       |
++-------+----------------------+-------+------------+---------+--------+----------+
+| North | ``clk``              | 1     | Middle     | 16.00   | 333    | 333      |
 +-------+----------------------+-------+------------+---------+--------+----------+
 | South | ``ring_*``,          | 169   | East end   | 48.00   | 1,000  | 5.9      |
 |       | ``scan_*``,          |       |            |         |        |          |

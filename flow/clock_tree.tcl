@@ -55,23 +55,42 @@ proc gated_sinks {gate} {
 # Geometry
 # ----------------------------------------------------------------------------
 
-# A point moved off the macros (with their halo) to the nearest free edge,
-# and into the core
+# A point moved off the macros (with their halo) to the nearest edge point
+# that lies on no macro, since neighbouring pairs abut, and into the core
+proc inside_box {box x y} {
+  lassign $box xmin ymin xmax ymax
+  return [expr {$x > $xmin && $x < $xmax && $y > $ymin && $y < $ymax}]
+}
+
 proc clear_point {boxes core halo x y} {
+  set grown {}
   foreach box $boxes {
     lassign $box xmin ymin xmax ymax
-    set xmin [expr {$xmin - $halo}]
-    set ymin [expr {$ymin - $halo}]
-    set xmax [expr {$xmax + $halo}]
-    set ymax [expr {$ymax + $halo}]
-    if {$x <= $xmin || $x >= $xmax || $y <= $ymin || $y >= $ymax} {
+    lappend grown [list [expr {$xmin - $halo}] [expr {$ymin - $halo}] [expr {$xmax + $halo}] [expr {$ymax + $halo}]]
+  }
+  set moves {}
+  foreach box $grown {
+    if {![inside_box $box $x $y]} {
       continue
     }
-    set moves [list [list [expr {$x - $xmin}] $xmin $y] [list [expr {$xmax - $x}] $xmax $y] \
-                    [list [expr {$ymax - $y}] $x $ymax]]
-    if {$ymin > [$core yMin]} {
-      lappend moves [list [expr {$y - $ymin}] $x $ymin]
+    lassign $box xmin ymin xmax ymax
+    foreach point [list [list $xmin $y] [list $xmax $y] [list $x $ymin] [list $x $ymax]] {
+      lassign $point px py
+      if {$py < [$core yMin] || $px < [$core xMin] || $px > [$core xMax]} {
+        continue
+      }
+      set free 1
+      foreach other $grown {
+        if {[inside_box $other $px $py]} {
+          set free 0
+        }
+      }
+      if {$free} {
+        lappend moves [list [expr {abs($px - $x) + abs($py - $y)}] $px $py]
+      }
     }
+  }
+  if {[llength $moves] > 0} {
     lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
   }
   set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
@@ -109,6 +128,29 @@ proc split_points {points splits} {
   set half   [expr {([llength $sorted] + 1) / 2}]
   return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] [expr {$splits - 1}]] \
                  [split_points [lrange $sorted $half end] [expr {$splits - 1}]]]
+}
+
+# Groups split further while their bounding box's half perimeter exceeds
+# span (database units), so that no leaf net reaches far
+proc compact_groups {points span} {
+  if {[llength $points] < 2} {
+    return [list $points]
+  }
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  set reach [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$reach <= $span} {
+    return [list $points]
+  }
+  set groups {}
+  foreach half [split_points $points 1] {
+    lappend groups {*}[compact_groups $half $span]
+  }
+  return $groups
 }
 
 # Splits at each buffer level: enough for leaves of at most leaf_size pins,
@@ -149,10 +191,14 @@ proc place_clock_buffer {master_name name source x y} {
 
 # Buffer levels below source for the points, one master for each level.
 # Returns {leaf_buffer_name leaf_net} of each leaf.
-proc grow_clock_levels {source points plan masters prefix boxes core halo} {
+proc grow_clock_levels {source points plan masters prefix boxes core halo leaf_span} {
   set leaves {}
   set index  0
-  foreach group [split_points $points [lindex $plan 0]] {
+  set groups [split_points $points [lindex $plan 0]]
+  if {[llength $plan] == 1} {
+    set groups [concat {*}[lmap group $groups {compact_groups $group $leaf_span}]]
+  }
+  foreach group $groups {
     if {[llength $group] == 0} {
       continue
     }
@@ -169,7 +215,7 @@ proc grow_clock_levels {source points plan masters prefix boxes core halo} {
       lappend leaves [list $name $net]
     } else {
       lappend leaves {*}[grow_clock_levels $net $group [lrange $plan 1 end] [lrange $masters 1 end] \
-                           $name $boxes $core $halo]
+                           $name $boxes $core $halo $leaf_span]
     }
     incr index
   }
@@ -262,25 +308,30 @@ proc build_clock_tree {port settings} {
     incr index
   }
 
-  set register_leaves {}
   foreach group $groups {
     lassign $group tag source sinks gate_name
     set plan   [split_plan [llength $sinks] $leaf_size $levels]
     set leaves [grow_clock_levels $source [pin_points $sinks] $plan $level_cells clkbuf_${port}_$tag \
-                  $boxes $core $halo_dbu]
-    lappend register_leaves {*}$leaves
+                  $boxes $core $halo_dbu [expr {round($leaf_span * $dbu)}]]
+    if {$tag eq "root"} {
+      set free_leaves $leaves
+    }
     set what [expr {$tag eq "root" ? "free-running registers" : "gate $gate_name"}]
     lappend lines [format "  %-4s %5d registers in %4d leaves, splits %s: %s" \
                      $tag [llength $sinks] [llength $leaves] $plan $what]
   }
 
-  # Macro clock pins (25 fF each) one level below a register branch
+  # Macro clock pins (25 fF each) one level below a branch of the
+  # free-running registers, never below a clock gate
+  if {[llength $macros] > 0 && ![info exists free_leaves]} {
+    utl::error FLW 65 "Clock $port has macros but no free-running registers to hang them on."
+  }
   set index 0
   foreach iterm $macros {
     lassign [iterm_center $iterm] pin_x pin_y
     set best      ""
     set best_dist 0
-    foreach leaf $register_leaves {
+    foreach leaf $free_leaves {
       lassign $leaf name net
       lassign [[$block findInst $name] getLocation] x y
       set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -346,7 +397,10 @@ proc latest_arrival {iterms} {
 # The first-level branches of the trees (the buffers that a clock gate or a
 # root buffer drives) are brought within tolerance ps of the latest branch
 # by pad buffers in front of them, one round at a time, on placement
-# estimates. Returns report lines.
+# estimates. The target is the latest branch of the first round: a pad
+# overshoots by up to its delay less the tolerance, and a target that
+# followed the overshoots would climb from round to round. Returns report
+# lines.
 proc balance_clock_branches {ports pad_cell tolerance rounds} {
   set block [ord::get_db_block]
   set branches {}
@@ -369,7 +423,10 @@ proc balance_clock_branches {ports pad_cell tolerance rounds} {
       lassign $branch inst pins
       lappend arrivals [list $inst [latest_arrival $pins]]
     }
-    set target [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+    set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+    if {$round == 1} {
+      set target $latest
+    }
     set count 0
     foreach entry $arrivals {
       lassign $entry inst arrival
@@ -386,7 +443,7 @@ proc balance_clock_branches {ports pad_cell tolerance rounds} {
       dict incr padded [$inst getName]
       incr count
     }
-    lappend lines [format "round %d: latest branch %.1f ps, %d branches padded" $round $target $count]
+    lappend lines [format "round %d: latest branch %.1f ps, %d branches padded" $round $latest $count]
     if {$count == 0} {
       break
     }

@@ -21,9 +21,11 @@ set clock_layer     M5
 # port buffer, the centre buffer, its clock gate or the root buffer, three
 # buffer levels and the pad buffers of its branch. The clock port stands
 # over the centre, so the trunk needs no repeater (one goes in every
-# trunk_step um). Leaves of at most 16 clock pins keep the clock-pin slew
-# under the limit at TT. The clk tree is SLVT, which took the latest
-# register from 400 to 387 ps at SS on placement estimates in trial T1.
+# trunk_step um). Leaves of at most 16 clock pins within 24 um of half
+# perimeter keep the clock-pin slew under the limit at TT: on C4's
+# placement, leaves cut by count alone reached 82.3 ps at SS. The clk tree
+# is SLVT, which took its latest register from 400.2 to 386.9 ps at SS on
+# placement estimates (back-end run record, section 16).
 set tree_settings {
   clk {
     trunk_cell  BUFx24_ASAP7_75t_SL
@@ -31,6 +33,7 @@ set tree_settings {
     root_cell   BUFx24_ASAP7_75t_SL
     gate_cell   ICGx5_ASAP7_75t_SL
     leaf_size   16
+    leaf_span   24
     levels      3
     level_cells {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
     halo        3.0
@@ -41,6 +44,7 @@ set tree_settings {
     root_cell   BUFx12_ASAP7_75t_L
     gate_cell   ICGx5_ASAP7_75t_L
     leaf_size   16
+    leaf_span   24
     levels      2
     level_cells {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
     halo        3.0
@@ -48,8 +52,9 @@ set tree_settings {
 }
 set regroup_buffer  BUFx12_ASAP7_75t_L
 
-# Pad buffers of the branch balance, each about 30 ps at SS
-set pad_cell           BUFx12_ASAP7_75t_L
+# Pad buffers of the branch balance, SLVT like the clk tree so that the
+# balance holds from SS to FF
+set pad_cell           BUFx12_ASAP7_75t_SL
 set balance_tolerance  20
 set balance_rounds     6
 
