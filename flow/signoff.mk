@@ -262,3 +262,23 @@ clock-report: | $(FINAL_ODB) $(VIEWS_DIR)/sav_fast.lib
 	    || { tail -n 20 $(SAV_DIR)/reports/clock_report_$$corner.rpt; exit 1; }; \
 	  echo "clock trees at $$corner in $(SAV_DIR)/reports/clock_report_$$corner.rpt"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Hold cells by endpoint and cause (a report, not a check)
+# ----------------------------------------------------------------------------
+
+.PHONY: hold-cells
+
+# Each mode in a session of its own, at FF on the views' SPEF. The clock-tree
+# database tells that stage's hold cells from the routing stage's.
+hold-cells: | $(FINAL_ODB) $(VIEWS_DIR)/sav_fast.lib
+	@mkdir -p $(SAV_DIR)/reports
+	@status=0; \
+	for entry in $(TIMING_MODES); do \
+	  report=$(SAV_DIR)/reports/hold_cells_$${entry%%:*}.rpt; \
+	  $(call openroad_check,scripts/hold_cells.tcl,CHECK_DESIGN=$(FINAL_ODB) CHECK_CTS_DESIGN=$(SAV_DIR)/6_cts.odb \
+	    CHECK_SPEF=$(VIEWS_DIR)/sav_fast.spef CHECK_MODE=$${entry%%:*} CHECK_SDC=$${entry#*:} CHECK_CORNER=fast) \
+	    > $$report 2>&1 || { tail -n 20 $$report; status=1; }; \
+	  echo "hold cells of mode $${entry%%:*} in $$report"; \
+	done; \
+	exit $$status

@@ -80,9 +80,11 @@ proc pin_kind {iterm} {
   return register
 }
 
-# A unit is the hierarchy of an instance to two levels
+# A unit is the hierarchy of an instance to two levels, leaving out
+# generate loops
 proc unit_of {name} {
   set levels [lrange [split [string map {\\ ""} $name] .] 0 end-1]
+  set levels [lmap level $levels {if {[regexp {\[[0-9]+\]$} $level]} continue else {set level}}]
   return [expr {[llength $levels] == 0 ? "top" : [join [lrange $levels 0 1] .]}]
 }
 
@@ -175,12 +177,9 @@ proc decompose {text name} {
       return [list error [format "uncertainty %.1f ps, not %s ps" $uncertainty $hold_uncertainty]]
     }
     regexp {"endpoint": "([^"]*)/[^/"]*"} $check -> endpoint
-    dict set path endpoint $endpoint
-    dict set path own $own
-    dict set path hold_delay $hold_delay
-    dict set path clock [expr {$capture - $launch}]
-    dict set path data [expr {[dict get $path data_arrival_time] - $launch - $hold_delay}]
-    dict set path uncertainty $uncertainty
+    set data_path [expr {[dict get $path data_arrival_time] - $launch - $hold_delay}]
+    set path [dict merge $path [dict create endpoint $endpoint own $own hold_delay $hold_delay \
+      clock [expr {$capture - $launch}] data $data_path uncertainty $uncertainty]]
     if {[lindex $worst 0] eq "none" || [dict get $path slack] < [dict get [lindex $worst 1] slack]} {
       set worst [list path $path]
     }
@@ -251,16 +250,24 @@ foreach pin [all_registers -clock_pins] {
 # Tables
 # ----------------------------------------------------------------------------
 
-# Counts keyed by row and endpoint kind, with the kinds as columns
-proc print_table {title rows counts} {
+# Counts keyed by row and endpoint kind, with the kinds as columns and the
+# rows in the order given, or else by count
+proc print_table {title counts {rows {}}} {
   global kind_order
+  set totals [dict create]
+  dict for {key count} $counts {
+    dict incr totals [lindex $key 0] $count
+  }
+  if {$rows eq ""} {
+    set rows [dict keys [lsort -stride 2 -index 1 -integer -decreasing $totals]]
+  }
   set present [lsort -unique [lmap key [dict keys $counts] {lindex $key 1}]]
   set columns [lmap kind $kind_order {if {$kind in $present} {set kind} else continue}]
   puts $title
-  puts [format "  %-28s%s%8s" "" [join [lmap kind $columns {format %8s $kind}] ""] total]
+  puts [format "  %-32s%s%8s" "" [join [lmap kind $columns {format %8s $kind}] ""] total]
   foreach row $rows {
     set counts_of_row [lmap kind $columns {expr {[dict exists $counts [list $row $kind]] ? [dict get $counts [list $row $kind]] : 0}}]
-    puts [format "  %-28s%s%8d" $row [join [lmap count $counts_of_row {format %8d $count}] ""] [tcl::mathop::+ {*}$counts_of_row]]
+    puts [format "  %-32s%s%8d" $row [join [lmap count $counts_of_row {format %8d $count}] ""] [tcl::mathop::+ {*}$counts_of_row]]
   }
   puts ""
 }
@@ -286,20 +293,14 @@ dict for {name cell} $cells {
   incr several [expr {$kinds > 1}]
 }
 
-# Rows in the order given, or else by count
-proc rows_of {counts {order {}}} {
-  set totals [dict create]
-  dict for {key count} $counts {
-    dict incr totals [lindex $key 0] $count
-  }
-  set rows [dict keys [lsort -stride 2 -index 1 -integer -decreasing $totals]]
-  return [expr {$order eq "" ? $rows : [lmap row $order {if {$row in $rows} {set row} else continue}]}]
-}
 set causes {"margin only" "clock difference" uncertainty "short data path" "no hold path" "not decomposed"}
-set spare_order {}
-foreach stage {all cts route} {
+set stages [expr {$cts_design eq "" ? "all" : "cts route"}]
+set spare_rows {}
+foreach stage $stages {
   foreach bin [concat needed [list "0 to $hold_margin ps" "over $hold_margin ps"] [lrange $causes 4 5]] {
-    lappend spare_order "$stage $bin"
+    if {[llength [dict keys [dict get $tables spare] [list "$stage $bin" *]]] > 0} {
+      lappend spare_rows "$stage $bin"
+    }
   }
 }
 
@@ -309,27 +310,27 @@ puts "hold cells  $total, $several of them with endpoints of more than one kind"
 puts "kind        the first of [join $kind_order {, }] among the endpoints"
 puts "unclocked   $unclocked register clock pins get no rising clock in this mode"
 puts ""
-print_table "Hold cells by stage and endpoint kind" [rows_of [dict get $tables stage] {all cts route}] [dict get $tables stage]
-print_table "Hold cells by unit of the endpoint" [rows_of [dict get $tables unit]] [dict get $tables unit]
+print_table "Hold cells by stage and endpoint kind" [dict get $tables stage] $stages
+print_table "Hold cells by unit of the endpoint" [dict get $tables unit]
 
 puts "The cause is an estimate from the worst hold path through each cell, less the"
 puts "delay of every hold cell on that path. Removing the cells would change loads"
 puts "and wires, and each mode is judged alone."
-print_table "Hold cells by cause of the miss before repair" $causes [dict get $tables cause]
-puts [format "  %-28s%12s%12s%12s%12s" "median, ps" "clock diff" "data path" "hold time" "own delay"]
+print_table "Hold cells by cause of the miss before repair" [dict get $tables cause] $causes
+puts [format "  %-32s%12s%12s%12s%12s" "median, ps" "clock diff" "data path" "hold time" "own delay"]
 foreach cause [lrange $causes 0 3] {
   if {[dict exists $figures [list $cause own]]} {
     set medians [lmap field {clock data margin own} {
       set values [lsort -real [dict get $figures [list $cause $field]]]
       lindex $values [expr {[llength $values] / 2}]
     }]
-    puts [format "  %-28s%12.1f%12.1f%12.1f%12.1f" $cause {*}$medians]
+    puts [format "  %-32s%12.1f%12.1f%12.1f%12.1f" $cause {*}$medians]
   }
 }
 puts ""
 
 puts "Spare is the worst hold slack through a cell less its own delay, each cell judged alone."
-print_table "Hold cells by spare hold" [rows_of [dict get $tables spare] $spare_order] [dict get $tables spare]
+print_table "Hold cells by spare hold" [dict get $tables spare] $spare_rows
 
 # Hold cells in series, each the lone load of the one before, carry the
 # same paths, so a series keeps the fewest cells, smallest delays removed
