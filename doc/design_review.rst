@@ -256,3 +256,99 @@ in the following table. They are reviewed in the same way as the plan.
      - The minimum is their sum, 4 ring_clk plus 8 clk cycles (interface,
        section 10).
      - Register crossing model; testbench reset runs at that length.
+
+4. Review of the clock tree of release 1.2
+==========================================
+
+The clock tree of the specification's section 8.3 replaces the tree
+builder's tree, so its plan was reviewed in the same way, from the
+requirements, the locked limits and the specification alone. The following
+table gives the cases and what was done with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - CT-1
+     - The latest register is 400.9 ps at SS on the M5 estimate already,
+       and the platform's clock estimate of 51.4 ohm/um puts it at 347 to
+       440 ps, over the 400 ps target.
+     - High
+     - The M5 estimate stays: the clock nets are routed on M4 to M7, and
+       C4's routed extraction read its latest register 3.6% over this
+       estimate (664.0 against 641.2 ps). Leaves were bounded by span and
+       the pads made SLVT, which took the estimate to 377.8 ps.
+     - Trial K7; run C5's clock report on the routed extraction.
+   * - CT-2
+     - Median cuts balance counts, not reach: a first-level branch that
+       holds pass-through flops in the band and logic-band registers spans
+       60 ps on the M5 estimate, which no pad at branch level removes.
+     - High
+     - Leaves are cut again to 24 um of half perimeter. The spread inside
+       a branch is left and measured.
+     - Trial K7 (skew 57.5 ps at SS, 47.3 ps at FF); run C5.
+   * - CT-3
+     - A macro's leaf is fed from the parent of the nearest register leaf,
+       which at a channel mouth belongs to a gated group (S3 rows,
+       eviction buffer): the macro is clocked only while that gate is
+       open, and the table initialization writes no row.
+     - High
+     - Macro leaves are fed from free-running branches only, and the build
+       stops if a clock has macros but no free-running registers.
+     - Trial K7 (every macro beside a ``clkbuf_clk_root`` leaf); run C5's
+       gate-level simulation and equivalence.
+   * - CT-4
+     - No register is clocked early, but DR-11's profile select met setup
+       in E8 to C4 with its registers clocked early; R3 and R6 missed it by
+       24.9 and 42.3 ps without.
+     - High
+     - None yet: with the new tree the setup repair of the clock tree stage
+       met setup at SS without any early or late register (-0.1 ps in K7).
+       The routed run decides; an exception would be listed with its
+       reason in section 8.3.
+     - Run C5's setup at SS before and after the ECO.
+   * - CT-5
+     - The gates sit at the centre and see the clock 215 to 315 ps before
+       their registers, so a gate enable from a port (the held update's
+       gate from ``upd_valid`` at 610 ps) has 192 ps left for its route.
+     - Medium
+     - None: the enables are timed as any path, and the setup repair met
+       them on placement estimates (K7). A miss would move the gate to its
+       pins.
+     - Run C5's setup at SS.
+   * - CT-6
+     - The port registers must lie within 55.6 ps of the mean at every
+       corner, and LVT pads among SLVT tree cells balance at SS but drift
+       by up to 33 ps at FF.
+     - Medium
+     - The pads are SLVT like the tree.
+     - Sign-off's clock check and the own port skew check in run C5.
+   * - CT-7
+     - Leaves are bounded by pin count only: a 16-pin leaf over 40 x 40 um
+       reaches 46 to 90 ps of clock-pin slew at TT, over the 60 ps limit.
+     - Medium
+     - Leaves are also bounded to 24 um of half perimeter; the 60 ps limit
+       is named in section 8.3.
+     - Trial K6c (82.3 ps at SS) against K7 (20.5 ps at SS); sign-off's
+       clock-pin slew and the own clock slew check in run C5.
+   * - CT-8
+     - The clock port moves by about 113 um and the insertion delay
+       changes, so the chip's clock tree and the integration datasheet no
+       longer match.
+     - Medium
+     - The integration datasheet gives the new position and insertion for
+       the release that carries the tree.
+     - Integration datasheet, sections 3 and 4.
+   * - CT-9
+     - Section 8.3 placed the centre on a macro, counted six cells for
+       every register although padded branches pass more, and gave 128
+       leaves for 8 cuts; section 8.3 referred hold repair to section 9.3.
+     - Low
+     - Section 8.3 corrected (centre off the abutting macros, pads counted,
+       256 leaves or more, hold repair in the routing stage).
+     - This review.

@@ -111,6 +111,8 @@ also needs rumur.
 | `make views`       | Hand-off views in `build/sav/views/`: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, stack set-up script |
 | `make setup synth detail cts route finish eco` | The stages one by one; each is redone when the content of its inputs changes |
 | `make cell-origin` | Cells of the signed database by the stage that added them |
+| `make clock-report` | Latency, skew and depth of each clock tree of the signed database, at SS and FF |
+| `make hold-cells`  | Hold cells of the signed database by endpoint, unit and cause, in each mode at FF |
 | `make image`       | The layout picture above                                    |
 | `make power-sources` | IR feed points from the finished database, for `signoff/sav_power.toml` |
 | `make check-scripts` | The own checks, each on a bad input on which it must fail |
