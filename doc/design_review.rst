@@ -283,7 +283,8 @@ table gives the cases and what was done with each.
        C4's routed extraction read its latest register 3.6% over this
        estimate (664.0 against 641.2 ps). Leaves were bounded by span and
        the pads made SLVT, which took the estimate to 377.8 ps.
-     - Trial K7; run C5's clock report on the routed extraction.
+     - Trial K7; run C5's clock report on the routed extraction: 498.0 ps,
+       missed (the mean held at 369.2 ps; the tail did not, case CT-2).
    * - CT-2
      - Median cuts balance counts, not reach: a first-level branch that
        holds pass-through flops in the band and logic-band registers spans
@@ -291,7 +292,8 @@ table gives the cases and what was done with each.
      - High
      - Leaves are cut again to 24 um of half perimeter. The spread inside
        a branch is left and measured.
-     - Trial K7 (skew 57.5 ps at SS, 47.3 ps at FF); run C5.
+     - Trial K7 (skew 57.5 ps at SS, 47.3 ps at FF); run C5: 187.0 ps at
+       SS routed, missed (back-end run record, section 16.4).
    * - CT-3
      - A macro's leaf is fed from the parent of the nearest register leaf,
        which at a channel mouth belongs to a gated group (S3 rows,
@@ -301,7 +303,7 @@ table gives the cases and what was done with each.
      - Macro leaves are fed from free-running branches only, and the build
        stops if a clock has macros but no free-running registers.
      - Trial K7 (every macro beside a ``clkbuf_clk_root`` leaf); run C5's
-       gate-level simulation and equivalence.
+       gate-level simulation and equivalence pass.
    * - CT-4
      - No register is clocked early, but DR-11's profile select met setup
        in E8 to C4 with its registers clocked early; R3 and R6 missed it by
@@ -311,7 +313,8 @@ table gives the cases and what was done with each.
        met setup at SS without any early or late register (-0.1 ps in K7).
        The routed run decides; an exception would be listed with its
        reason in section 8.3.
-     - Run C5's setup at SS before and after the ECO.
+     - Run C5: setup at SS -134.1 ps routed and -7.0 ps after the ECO, at
+       the compare stage's reason register, as in C4 before its ECO.
    * - CT-5
      - The gates sit at the centre and see the clock 215 to 315 ps before
        their registers, so a gate enable from a port (the held update's
@@ -320,14 +323,17 @@ table gives the cases and what was done with each.
      - None: the enables are timed as any path, and the setup repair met
        them on placement estimates (K7). A miss would move the gate to its
        pins.
-     - Run C5's setup at SS.
+     - Run C5: after the ECO the one failing setup path ends at the
+       compare stage's reason register, not at a clock gate; the routed
+       paths before the ECO were not read for gate enables.
    * - CT-6
      - The port registers must lie within 55.6 ps of the mean at every
        corner, and LVT pads among SLVT tree cells balance at SS but drift
        by up to 33 ps at FF.
      - Medium
      - The pads are SLVT like the tree.
-     - Sign-off's clock check and the own port skew check in run C5.
+     - Sign-off's clock check in run C5: 36.0 / 23.7 / 22.4 ps at SS / TT
+       / FF.
    * - CT-7
      - Leaves are bounded by pin count only: a 16-pin leaf over 40 x 40 um
        reaches 46 to 90 ps of clock-pin slew at TT, over the 60 ps limit.
@@ -335,14 +341,15 @@ table gives the cases and what was done with each.
      - Leaves are also bounded to 24 um of half perimeter; the 60 ps limit
        is named in section 8.3.
      - Trial K6c (82.3 ps at SS) against K7 (20.5 ps at SS); sign-off's
-       clock-pin slew and the own clock slew check in run C5.
+       clock-pin slew in run C5: 26.8 ps at TT.
    * - CT-8
      - The clock port moves by about 113 um and the insertion delay
        changes, so the chip's clock tree and the integration datasheet no
        longer match.
      - Medium
      - The integration datasheet gives the new position and insertion for
-       the release that carries the tree.
+       the release that carries the tree; until then it states that its
+       clock port position and insertion hold for release 1.1 only.
      - Integration datasheet, sections 3 and 4.
    * - CT-9
      - Section 8.3 placed the centre on a macro, counted six cells for

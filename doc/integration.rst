@@ -26,6 +26,12 @@ threshold-swap ECO, the views written from it, and the sign-off run on it.
 That sign-off ended SIGNOFF PASS (section 9.3). Figures that rest on the
 typical-only macro models or on the abstract are marked as estimates.
 
+This datasheet describes release 1.1 (commit 9717dc1). Work after it, not
+released, rebuilds the ``clk`` tree and moves the ``clk`` port to the middle
+of the north edge (x = 130.476 um in run C5); the clock port position of
+section 3.2 and the insertion delays of section 4.1 hold for release 1.1
+only.
+
 2. Hand-off views
 =================
 

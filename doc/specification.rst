@@ -637,7 +637,10 @@ registers' latest arrival was 3.6% over this estimate (664.0 against
 the ``clk`` registers at 320.3 to 377.8 ps at SS on placement estimates, a
 skew of 57.5 ps (47.3 ps at FF), with 20.5 ps of clock-pin slew at worst.
 The targets for the routed and extracted tree at SS are a latest register at
-most 400 ps after the port and a skew of at most 80 ps.
+most 400 ps after the port and a skew of at most 80 ps. Run C5, the first
+routed tree of this plan, missed both (498.0 ps and 187.0 ps at SS, mean
+369.2 ps), because the balance is judged on placement estimates (back-end
+run record, section 16.4).
 
 8.4 Register crossing
 ---------------------

@@ -467,6 +467,52 @@ tool's lines, the diagnosis and the fix.
      - 0
      - 9,659
      - backend.rst, section 15
+   * - K1 to K7
+     - 778e917
+     - clock tree stage of the new tree on C4's placement (trials)
+     - 7
+     - +0.2 to -0.7
+     - -
+     - -
+     - -
+     - -
+     - -
+     - back-end run record, section 16.3
+   * - C5
+     - 778e917
+     - make signoff at a38163f, empty build folder (routed database)
+     - 7
+     - -134.1
+     - -4,416
+     - -14.1
+     - 0
+     - 0
+     - -
+     - back-end run record, section 16.4
+   * - C5
+     - 778e917
+     - make signoff at a38163f, empty build folder (after the ECO,
+       sign-off: FAIL)
+     - 7
+     - -7.0
+     - -7
+     - -14.1
+     - 0
+     - 0
+     - 9,654
+     - back-end run record, section 16.4
+   * - T4
+     - 778e917
+     - routing stage with hold recovery on C5's clock tree (trial),
+       stopped before detailed routing
+     - 7
+     - -
+     - -
+     - +25.0
+     - 0
+     - -
+     - -
+     - back-end run record, section 16.5
 
 Area is the macro and cell area reported by synthesis for S1, the
 standard-cell area at global placement, before scan stitching, for the P
@@ -485,4 +531,8 @@ recorded). C3's and C4's first rows are sign-off's slack on their routed
 databases before the ECO (``--only slack,electrical``), their second the
 recorded run of ``make signoff``. X5's row is sign-off's slack on its
 routed database, with its routing stage's cell area; its ECO'd database passed slack and electrical in a
-sign-off run of those two checks (not recorded), like C4's.
+sign-off run of those two checks (not recorded), like C4's. The K rows ran
+the clock tree stage alone (setup at SS after its repair, placement
+estimates). C5's first row is its routing stage's extracted timing, its
+second the recorded sign-off run. T4's hold figure is at FF on its global
+route after the hold recovery.

@@ -34,8 +34,13 @@ Release 1.1 is handed over from C4's signed database with the views that
 Since 9717dc1 the `clk` tree is built from the locations of its clock
 pins (`flow/clock_tree.tcl`), the clock port stands at the middle of the
 north edge, the clock tree stage no longer repairs hold, and the ECO no
-longer swaps clock cells for hold (specification, section 8.3). No clean
-run of these changes has passed yet; the figures below are C4's.
+longer swaps clock cells for hold (specification, section 8.3). Run C5,
+`make signoff` from an empty build folder at commit a38163f, gave
+**SIGNOFF FAIL: 26 passed; failed: slack, electrical** (setup at SS
+-7.0 ps at one endpoint, hold at FF -14.1 ps at 42, 8 pins over the slew
+limit); both are listed in `signoff/pending`. The tree's targets are not
+met on the routed wires (below). The table of targets gives C4's figures,
+those of the signed release.
 
 ## Targets
 
@@ -72,29 +77,39 @@ was recorded (`runs/signoff.csv`; back-end run record, section 15).
 
 ## Open
 
-Nothing is listed in `signoff/pending`. Open against the plan:
+`signoff/pending` lists slack and electrical from run C5 at the head.
+Open against the plan (back-end run record, section 16):
 
-- Timing from the routing stage: C4 routed at -65.4 ps of setup at SS
-  and -1.5 ps of hold at FF; the ECO's threshold swaps took them to +5.3
-  and +6.3 ps. The aim of about -20 ps and hold met before the ECO is not
-  met. The worst paths end at the compare stage's reason register; the
-  causes measured on earlier runs (data-net RC on long nets kept on M2
-  and M3, clock-net RC against the clock tree stage's estimate) are not
-  fixed (back-end run record, sections 14.2 and 15.5).
-- Hold at FF after the ECO rests on ten swaps of clock cells, which move
-  clock latency, where a fix in the data path is preferred.
-- Cells: 60,932 against about 50,000 planned; hold cells are 12,241 of
-  them, and no step recovers the ones with spare delay.
+- The `clk` tree built from the clock pins' locations (run C5 against C4,
+  own clock report at SS on the signed database): mean latency 369.2 ps
+  (C4 517.4), latest register 498.0 ps (C4 664.0, target at most 400),
+  skew 187.0 ps (C4 260.4, target at most 80), 6 to 12 cells from the
+  port (C4 11 to 17). Its branch balance is judged on placement
+  estimates, and the routed first-level nets of the groups that span the
+  die arrive up to 120 ps later than estimated.
+- Timing before the ECO: C5 routed at -134.1 ps of setup at SS and
+  -14.1 ps of hold at FF (aim about -20 ps and met); the ECO reached
+  -7.0 ps of setup and left hold where it was, since it no longer swaps
+  clock cells for hold.
+- Cells: 59,929 after the ECO in C5 (target at most 54,000), of which
+  10,625 hold cells (target at most 4,000). The 25 ps hold margin on the
+  global route puts cells on most scan inputs; a hold recovery step on
+  the final global route removed 3,240 and put back 710 in trial T4,
+  which was stopped before detailed routing.
+- Power: 55.0 mW in C5 against 51.9 mW in C4 (clock network 6.8 against
+  4.0 mW, leakage 2.2 against 1.2 mW), from the SLVT tree and its pads.
 - Two mutants survive: a compare of the counter read select that ignores
   address bit 8, whose effect shows only after 2^16 or 2^24 counts, and
   an inverted bit of the refresh set pointer, which changes only the order
   of refreshes (Benitoite-SAV integration datasheet, section 9.2).
 
-Closed: the RTL (frozen at commit 778e917), the testbench, the models,
-the flow to GDS and views by make, the constraints of both modes, every
-check of sign-off and every own check in run C4, and the electrical class
-that C3 left open (a second long-net pass on the final global route,
-back-end run record, section 15). `make ci` passes.
+Closed: the RTL (frozen at commit 778e917), the testbench (locked), the
+models, the flow to GDS and views by make, the constraints of both modes,
+every check of sign-off and every own check in run C4 (release 1.1), the
+own clock and hold-cell reports, and the review of the new tree's plan
+(design review record, section 4). In C5 the clocks check passed (port
+registers within 36.0 ps of the mean at SS, clock-pin slew 26.8 ps at TT).
+`make ci` passes.
 
 ## Building
 
