@@ -93,10 +93,11 @@ Open against the plan (back-end run record, section 16):
   -7.0 ps of setup and left hold where it was, since it no longer swaps
   clock cells for hold.
 - Cells: 59,929 after the ECO in C5 (target at most 54,000), of which
-  10,625 hold cells (target at most 4,000). The 25 ps hold margin on the
-  global route puts cells on most scan inputs; a hold recovery step on
-  the final global route removed 3,240 and put back 710 in trial T4,
-  which was stopped before detailed routing.
+  10,625 hold cells (target at most 4,000): 5,887 on paths whose routed
+  capture clock is late, 4,726 for the 25 ps margin on the global route
+  alone. A hold recovery step on the final global route removed 3,240
+  and put back 710 in trial T4, which was stopped before detailed
+  routing.
 - Power: 55.0 mW in C5 against 51.9 mW in C4 (clock network 6.8 against
   4.0 mW, leakage 2.2 against 1.2 mW), from the SLVT tree and its pads.
 - Two mutants survive: a compare of the counter read select that ignores
