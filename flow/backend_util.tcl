@@ -1345,3 +1345,93 @@ proc buffer_long_nets {min_length max_slew cell {prefix longnet}} {
   lappend lines "nets left without a free point: [llength $left] [lrange $left 0 9]"
   return $lines
 }
+
+# ----------------------------------------------------------------------------
+# Hold recovery
+# ----------------------------------------------------------------------------
+
+# Hold slack through a hold cell's output less the cell's own delay, in ps:
+# the worst hold slack over both corners, and the delay at the fast corner,
+# where hold binds. Empty where no hold path passes the cell.
+proc hold_cell_spare {inst_name} {
+  set input  [get_pins $inst_name/A]
+  set output [get_pins $inst_name/Y]
+  set slack  [get_property $output slack_min]
+  set delay  ""
+  foreach edge {rise fall} {
+    set in_at  [get_property $input arrival_min_$edge]
+    set out_at [get_property $output arrival_min_$edge]
+    if {[string is double -strict $in_at] && [string is double -strict $out_at] && abs($in_at) < 1e20 && abs($out_at) < 1e20} {
+      set step  [expr {$out_at - $in_at}]
+      set delay [expr {$delay eq "" ? $step : min($delay, $step)}]
+    }
+  }
+  if {$delay eq "" || ![string is double -strict $slack] || abs($slack) > 1e20} {
+    return ""
+  }
+  return [expr {$slack - $delay}]
+}
+
+# Hold cells (the resizer's hold* and the flow's holdbranch_*) whose hold
+# paths keep more than margin ps without the cell's own delay are removed,
+# largest spare first, at most one of a chain of buffers. The
+# slow corner's delay of a cell is larger, so a removal can leave a
+# slow-corner miss, which the hold repair after the recovery mends. Returns
+# the number removed and the number of cells judged.
+proc recover_hold_cells {margin} {
+  set block      [ord::get_db_block]
+  set candidates {}
+  set judged     0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold(branch_)?[0-9]+$} $name]} {
+      continue
+    }
+    incr judged
+    set spare [hold_cell_spare $name]
+    if {$spare ne "" && $spare > $margin} {
+      lappend candidates [list $name $spare]
+    }
+  }
+  # Cells joined to a taken one through a chain of buffers share its paths
+  # and wait for the next call
+  set blocked [dict create]
+  set removed {}
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    if {[dict exists $blocked $name]} {
+      continue
+    }
+    set output [[[$block findInst $name] findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    lappend removed $name
+    set queue [list $name]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue current]
+      if {[dict exists $blocked $current]} {
+        continue
+      }
+      dict set blocked $current 1
+      set inst [$block findInst $current]
+      foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]] {
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set other [[$iterm getInst] getName]
+          if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] && ![dict exists $blocked $other]} {
+            lappend queue $other
+          }
+        }
+      }
+    }
+  }
+  # remove_buffers without an argument strips every buffer, the clock
+  # tree's too, so it is called only with names
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+  return [list [llength $removed] $judged]
+}

@@ -50,6 +50,9 @@ set long_net_length      50
 set long_net_slew        160
 set long_net_buffer      BUFx4f_ASAP7_75t_L
 
+# Rounds of hold recovery on the final global route
+set recovery_rounds      3
+
 file mkdir $build_dir/reports
 
 read_db $build_dir/6_cts.odb
@@ -193,8 +196,52 @@ if {$long_first_left > 0} {
   check_slvt_share $slvt_ceiling $build_dir/7_route_failed.odb
   estimate_parasitics -global_routing
 }
-set repaired_timing [timing_summary "Global route, after repair"]
 set long_left [dict size [far_slow_loads $long_net_length $long_net_slew]]
+
+# ----------------------------------------------------------------------------
+# Hold recovery
+# ----------------------------------------------------------------------------
+
+# The hold passes above repair one miss after another, and later passes
+# (setup, slew, branches, long nets) change the paths again, so many hold
+# cells end with more delay than their paths need: on C4's extraction,
+# 2,907 of its 12,241 hold cells (series shared) had over 25 ps to spare
+# without their own delay. Cells whose paths keep the hold margin without
+# them are removed in rounds on the final global route, and the hold repair
+# then runs once more for what the removals changed. Trial T4 on C5's
+# clock tree removed 3,240 and put back 710.
+set recovery_report {}
+for {set round 1} {$round <= $recovery_rounds} {incr round} {
+  global_route -start_incremental
+  lassign [recover_hold_cells $hold_margin] removed judged
+  set overflow [route_globally -end_incremental -congestion_report_file $build_dir/reports/7_congestion_recovery.rpt]
+  if {$overflow != 0} {
+    write_db $build_dir/7_route_failed.odb
+    utl::error FLW 54 "Global routing after hold recovery left an overflow of $overflow."
+  }
+  estimate_parasitics -global_routing
+  lappend recovery_report [format "round %d: %d of %d hold cells removed; hold WNS %.1f ps, setup WNS %.1f ps" \
+    $round $removed $judged [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
+  if {$removed == 0} {
+    break
+  }
+}
+set_hold_cells_allowed 1
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
+set_hold_cells_allowed 0
+global_route -start_incremental
+repair_electrical $slew_margin
+detailed_placement
+set overflow [route_globally -end_incremental -congestion_report_file $build_dir/reports/7_congestion_recovery.rpt]
+lappend overflow_report "overflow after hold recovery  $overflow"
+if {$overflow != 0} {
+  write_db $build_dir/7_route_failed.odb
+  utl::error FLW 55 "Global routing after the last hold repair left an overflow of $overflow."
+}
+check_placement
+check_slvt_share $slvt_ceiling $build_dir/7_route_failed.odb
+estimate_parasitics -global_routing
+set repaired_timing [timing_summary "Global route, after repair"]
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -276,6 +323,11 @@ foreach line $long_second_report {
   puts $report "  $line"
 }
 puts $report "Long nets over the same bounds on the final global route: $long_left"
+puts $report ""
+puts $report "Hold recovery (cells whose paths keep $hold_margin ps without them)"
+foreach line $recovery_report {
+  puts $report "  $line"
+}
 puts $report ""
 puts $report $grt_timing
 puts $report $repaired_timing

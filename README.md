@@ -39,7 +39,9 @@ longer swaps clock cells for hold (specification, section 8.3). Run C5,
 **SIGNOFF FAIL: 26 passed; failed: slack, electrical** (setup at SS
 -7.0 ps at one endpoint, hold at FF -14.1 ps at 42, 8 pins over the slew
 limit); both are listed in `signoff/pending`. The tree's targets are not
-met on the routed wires (below). The table of targets gives C4's figures,
+met on the routed wires (below). The routing stage at the head also
+carries the hold recovery step of trial T4, which no clean run has passed
+(back-end run record, section 16.5). The table of targets gives C4's figures,
 those of the signed release, which `make signoff` rebuilds from a checkout
 of commit 9717dc1.
 
