@@ -557,116 +557,148 @@ mode OpenSTA passes no rising edge through a gate whose test enable is held at
 1, so the flow's own reports leave the gated registers untimed in that mode.
 Sign-off times them.
 
+In the layout a ``clk`` gate is copied into each region of the clock tree
+that holds enough of its registers, each copy with its enable and test
+enable on the original's nets (section 8.3).
+
 8.3 Clock tree
 --------------
 
-Each clock is distributed from its port by a trunk to a centre, and below the
-centre by a tree that is built from the locations of its clock pins
-(``flow/clock_tree.tcl``). The centre is the middle of the bounding box of the
-clock's register clock pins, moved off the macros to the nearest point that
-lies on none. For ``clk`` that middle falls where the session and prefix
-macros abut, and the centre moves to (121.9, 89.2) um at the foot of the
-logic band. The ``clk`` port stands at the middle of the north edge (within
-8 um of the die's middle), so the trunk is one straight net of about 62 um. The following table gives the cells that a
-``clk`` register passes from the port.
+``clk`` is distributed by a regional tree (``build_region_tree`` in
+``flow/clock_tree.tcl``): a trunk from the port to a centre, from the centre
+a feed to a point in each region of the floorplan, and at each region point
+a copy of every clock gate that has registers there, beside a root buffer
+for the region's free-running registers. ``ring_clk`` keeps the tree of a
+trunk, a centre and its root buffer with two levels below (the end of this
+section).
+
+The regions follow the floorplan (section 9.1): the macro band's five
+gaps, that is the west and east pass-through stage columns and the three
+channels between the macro pairs, and above the band the logic band in
+three columns of equal width. A clock pin belongs to the region whose box
+holds it. The region point is the centroid of the region's clock pins,
+moved off the macros. The centre is the middle of the bounding box of the
+``clk`` register clock pins, moved off the macros to the nearest point that
+lies on none: (121.9, 89.2) um at the foot of the logic band. The ``clk``
+port stands at the middle of the north edge (within 8 um of the die's
+middle), so the trunk is one straight net of about 70 um. The following
+table gives the cells that a ``clk`` register passes from the port.
 
 +-------+-------------------------------+--------------------------+-----------------------------------+
 | Level | Cell                          | Placed                   | Drives                            |
 +=======+===============================+==========================+===================================+
 | 1     | Port buffer, ``BUFx24`` SLVT  | At the port              | The centre buffer                 |
 +-------+-------------------------------+--------------------------+-----------------------------------+
-| 2     | Centre buffer, ``BUFx24``     | At the centre            | The 36 clock gates and the root   |
-|       | SLVT                          |                          | buffer                            |
-+-------+-------------------------------+--------------------------+-----------------------------------+
-| 3     | Clock gate, ``ICGx5`` SLVT,   | At the centre            | Its first-level branches          |
-|       | or root buffer, ``BUFx24``    |                          |                                   |
+| 2     | Centre buffer, ``BUFx24``     | At the centre            | The eight feed buffers            |
 |       | SLVT                          |                          |                                   |
 +-------+-------------------------------+--------------------------+-----------------------------------+
-| 4     | First-level branch,           | Centroid of its part of  | Second-level buffers              |
-|       | ``BUFx24`` SLVT               | the group                |                                   |
+| 3     | Feed buffer, ``BUFx16f`` SLVT | Halfway from the centre  | The region's bank buffers         |
+|       | or the size that the balance  | to the region point      |                                   |
+|       | chooses                       |                          |                                   |
 +-------+-------------------------------+--------------------------+-----------------------------------+
-| 5     | Second-level buffer,          | Centroid of its part     | Leaf buffers                      |
-|       | ``BUFx16f`` SLVT              |                          |                                   |
+| 4     | Bank buffer, ``BUFx16f`` SLVT | At the region point      | At most eight gate copies and     |
+|       |                               |                          | root buffers                      |
 +-------+-------------------------------+--------------------------+-----------------------------------+
-| 6     | Leaf buffer, ``BUFx12`` SLVT  | Centroid of its leaf     | At most 16 register clock pins,   |
+| 5     | Clock gate or its copy,       | At the region point      | Its second-level buffers          |
+|       | ``ICGx5`` SLVT, or the root   |                          |                                   |
+|       | buffer, ``BUFx24`` SLVT       |                          |                                   |
++-------+-------------------------------+--------------------------+-----------------------------------+
+| 6     | Second-level buffer,          | Centroid of its part of  | Leaf buffers                      |
+|       | ``BUFx16f`` LVT               | the group                |                                   |
++-------+-------------------------------+--------------------------+-----------------------------------+
+| 7     | Leaf buffer, ``BUFx12`` LVT   | Centroid of its leaf     | At most 16 register clock pins,   |
 |       |                               |                          | within 24 um of half perimeter    |
 +-------+-------------------------------+--------------------------+-----------------------------------+
 
-The registers of one clock gate, and the free-running registers, form a group.
-A group's clock pins are cut in two at the median across the longer side of
-their bounding box, and each part again, until a part holds at most 16 pins.
-The cuts are shared out over levels 4 to 6, the top level taking the fewest,
-because its wires are the longest. A leaf whose pins span more than 24 um of
-half perimeter is cut again under the same parent, so a sparse group gets
-more leaves but no more levels. The free-running group of 2,085 registers
-takes 2, 3 and 3 cuts (4 first-level branches, 32 second-level buffers and
-at least 256 leaves), a window entry of 521 registers 2, 2 and 2, and a
-rate profile of 80 registers 1, 1 and 1. Every ``clk`` register therefore
-passes the same six cells of levels 1 to 6, gated or free-running, and the
-pad buffers of its branch.
+Every region has at least one bank buffer, so that every register passes
+the same seven cells whether its region has few gates or many. In a region,
+the registers of one clock gate, and the free-running registers, form a
+group. A group's clock pins are cut in two at the median across the longer
+side of their bounding box, and each part again, until a part holds at most
+16 pins; the cuts are shared out over levels 6 and 7, and a leaf whose pins
+span more than 24 um of half perimeter is cut again under the same parent.
+Even a group of one register passes both levels. Levels 6 and 7, which
+hold most of the tree's buffers, are LVT, which draw less leakage than
+SLVT (design review record, item RT-11); the levels above them are SLVT.
 
-The clock gates are instantiated in the RTL as ``ICGx1`` (section 8.2) and are
-upsized to ``ICGx5``, because each drives up to four branches that reach across
-the die. They are placed at the centre, so that every group starts from the
-same point.
+**Clock gate copies.** A clock gate of section 8.2 gets a copy in every
+region that holds at least 16 of its registers; its registers in other
+regions (a few that spill into a channel or over a column's edge) join the
+copy whose region point is nearest to them, and where no region holds 16
+the region with the most of them takes all. The original gate serves the
+first region, west to east along the band and then along the logic band,
+that holds its registers; the copy for region *r* is named
+``<gate>_r<r>``. A copy is an ``ICGx5`` SLVT with its enable (``ENA``) and
+test enable (``SE``) on the original gate's nets and no logic of its own,
+so it opens on the same cycles as the original, and with ``scan_en`` high
+every copy is open. The RTL keeps its 36 gates (section 8.2); the copies
+exist only in the layout. The clock tree stage stops if a copy's enable
+or test enable is on any other net, or if a copy drives anything but
+buffers and registers. A copy sees the clock two buffer levels before its
+registers, so its enable path has that much less time; the clock tree
+stage's report gives the worst setup and hold at the enable pins of all
+gates and copies.
 
-A group whose registers lie near the centre reaches them sooner than one that
-spans the die. Each first-level branch whose latest register is more than
-20 ps earlier than the latest branch of its clock in the first round
-therefore takes a pad buffer (``BUFx12`` SLVT, like the tree, so that the
-balance holds from SS to FF) in front of it, in up to six rounds, on
-placement estimates at SS. The target stays at the first round's latest
-branch, since a pad overshoots by up to its delay less the tolerance. The
-parts below one branch differ in reach, so the balance leaves their spread
-(trial K7 in the back-end run record, section 16).
+**Macros.** Each region that holds a macro clock pin (25 fF) has a root
+buffer, even without free-running registers, and below it a second-level
+buffer of its own at the centroid of the region's macro pins, with a leaf
+buffer beside each pin. A macro clock pin thus passes as many cells as the
+registers and never a clock gate.
 
-Each macro's clock pin (25 fF) gets a leaf buffer of its own beside the pin,
-fed from the parent of the nearest leaf of the free-running registers, so it
-passes as many cells as the registers and is never behind a clock gate. ``ring_clk`` is built the same way with a ``BUFx12`` port
-buffer, centre and root buffer and two levels, and is balanced on its own.
+**Region balance.** The regions lie about 30 to 155 um from the centre.
+The regions are balanced by the size of their feed buffers, from
+``BUFx16f`` down to ``BUFx2`` SLVT. On placement estimates at SS every feed
+takes each size in turn, and each region's latest register is read for
+each size whose feed net keeps its slew within 60 ps. The target is the
+latest of the regions' earliest sizes, so that the balance costs no
+latency, and each region takes the size that brings its latest register
+nearest the target, not more than 5 ps after it. Delay does not fall with
+size: a ``BUFx24`` feed, whose input loads the centre net most, was about
+20 ps slower than a ``BUFx16f``. After the clones below, the regions'
+latest registers are read once on the tree's global route; each region's
+difference between route and estimate is added to its sizes' figures, and
+the sizes are chosen again in the same way. The regions whose wires run in
+the macro channels read 37 to 72 ps later on the route than on estimates
+(trial T9c, back-end run record, section 18). There is one such read and
+no rounds, because two global routes of one database differ at single
+registers by up to 64 ps (back-end run record, section 17.6), and rounds
+would chase that.
 
-No register is clocked early or late on purpose. The clock tree stage
-repairs no hold. The routing stage repairs hold on the global route, so that
-the repair sees the tree's wires.
+**On the global route.** After the balance on estimates the tree is judged
+on its global route (M4 to M7 for clock nets) at SS. A buffer of levels 6 or 7 whose net
+reaches its loads with more than 80 ps of slew there is cloned when it
+drives three loads or more: its loads are parted in two groups by location
+(two-means), the original and the clone stand at their group's centroids,
+off the macros, and both are fed from the same net, so each register keeps
+its count of cells. With one or two loads the worst load takes a repeater
+of the driver's cell halfway to it instead. Up to three rounds run.
 
-After the balance on placement estimates the tree is judged again on its
-global route (M4 to M7 for clock nets), at SS. A buffer of levels 4 or 5
-whose net reaches its loads with more than 80 ps of slew there is cloned
-when it drives three loads or more: its loads are parted in two groups by
-location (two-means, so that loads in two channels part at the gap between
-them), the original and the clone stand at their group's centroids, off the
-macros, and both are fed from the same net, so each register keeps its
-count of cells from the port. With one or two loads the worst load takes a
-repeater of the driver's cell halfway to it instead. Up to three rounds
-run. The first-level branches are then balanced again on the global route:
-the target is the latest branch without a pad, a branch more than 20 ps
-earlier takes a pad, and a padded branch that the route shows more than
-20 ps later than the target loses the pad next to it. The second-level
-buffers are then balanced to the same target, which evens out the spread
-inside a first-level branch. Run C5 showed the need: 26 of its 386 first-
-and second-level nets, in the window rows and the forward stage with their
-buffers in the macro channels, reached their loads with 80 to 288 ps of
-slew once routed, against 45 to 87 ps estimated (back-end run record,
-section 17).
+**Port registers.** The functional constraints' port budgets count from the
+registers' mean clock arrival. A leaf whose port registers are estimated
+more than 25 ps after that mean at SS is clocked one buffer early: its port
+registers move to a new ``BUFx12`` LVT buffer fed from the net one level
+up (``clkbuf_port_*``). No other register is clocked early or late on
+purpose. The clock tree stage repairs no hold; the routing stage repairs
+hold on the global route, so that the repair sees the tree's wires.
 
-The tree is built and balanced with the M5 estimate, 19.3 ohm/um, in place of
-the platform's clock estimate of 51.4 ohm/um (the platform's setRC.tcl). The
-clock nets are routed on M4 to M7, and on C4's routed extraction the
-registers' latest arrival was 3.6% over this estimate (664.0 against
-641.2 ps). On C4's placement with the port moved (trial K7), the tree put
-the ``clk`` registers at 320.3 to 377.8 ps at SS on placement estimates, a
-skew of 57.5 ps (47.3 ps at FF), with 20.5 ps of clock-pin slew at worst.
-The targets for the routed and extracted tree at SS are a latest register at
-most 400 ps after the port and a skew of at most 80 ps. Run C5, the first
-routed tree of this plan, missed both (498.0 ps and 187.0 ps at SS, mean
-369.2 ps), because the balance is judged on placement estimates (back-end
-run record, section 16.4). Run C6, with the balance judged again on the
-global route as above, missed both as well (524.7 ps and 160.3 ps at SS,
-mean 412.6 ps): the stage's incremental global route read the tree 82 ps
-early at its latest register, where a fresh route of the same tree came
-within 18 ps of the routed figures, and the gates at the centre drive
-first-level nets up to 164 um long whose delay depends on their route
-(back-end run record, sections 17.3 and 17.5).
+The tree is built and balanced with the M5 estimate, 19.3 ohm/um, in place
+of the platform's clock estimate of 51.4 ohm/um (the platform's setRC.tcl).
+The targets for the routed and extracted tree at SS are a latest register
+at most 400 ps after the port and a skew of at most 80 ps.
+
+**History.** Runs C5 and C6 built ``clk`` with its 36 gates at the centre,
+each with three buffer levels across the die and pad buffers to balance the
+first-level branches. Both missed the targets (C5 498.0 and 187.0 ps at
+SS; C6 524.7 and 160.3 ps), because the gates drove first-level nets up to
+164 um long whose delay depends on their route, and no balance against the
+route settled (back-end run record, sections 16.4, 17.3 and 17.5). The
+regional tree keeps the nets below the gates inside a region.
+
+``ring_clk`` is built with a ``BUFx12`` LVT port buffer, centre and root
+buffer and two levels (``BUFx16f`` and ``BUFx12`` LVT) below the root. Its
+first-level branches are balanced with pad buffers (``BUFx12`` SLVT) to
+within 20 ps of the latest, on placement estimates and again on the global
+route, and its second-level buffers to the same target.
 
 8.4 Register crossing
 ---------------------
