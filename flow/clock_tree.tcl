@@ -532,7 +532,7 @@ proc branch_pad {inst} {
 proc tree_level_buffers {port} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^clkbuf_${port}_(root|g\[0-9\]+)(_\[0-9\]+)+\$" [$inst getName]]} {
+    if {[regexp "^clkbuf_${port}_(r\[0-9\]+_)?(root|g\[0-9\]+)(_\[0-9\]+)+\$" [$inst getName]]} {
       lappend found $inst
     }
   }
@@ -667,4 +667,655 @@ proc split_slow_tree_nets {ports limit halo round} {
     }
   }
   return $lines
+}
+
+# ----------------------------------------------------------------------------
+# Regional tree
+# ----------------------------------------------------------------------------
+
+# The clk tree of run C6 stood its clock gates at the centre, and their
+# first-level nets reached up to 164 um to registers across the die. The
+# arrival at those registers followed the global route of each long net,
+# which two routes of one database read up to 64 ps apart, so no branch
+# balance against the route settled (back-end run record, section 17).
+# The regional tree instead takes the clock to a point in each region of
+# the floorplan, copies each clock gate to every region that holds its
+# registers, and keeps the nets below the copies short (specification,
+# section 8.3).
+
+# Regions of the floorplan: the macro band's channels and pass-through
+# stage columns (the gaps between the groups of abutting macros, and
+# between the macros and the core's edges), and above the band the logic
+# band in `columns` equal columns. Returns {name xmin ymin xmax ymax} in
+# database units, band regions first, west to east.
+proc floorplan_regions {block columns} {
+  set core  [$block getCoreArea]
+  set boxes [lsort -integer -index 0 [macro_boxes $block]]
+  set band_top [$core yMin]
+  foreach box $boxes {
+    set band_top [expr {max($band_top, [lindex $box 3])}]
+  }
+  set regions {}
+  set x [$core xMin]
+  set index 0
+  foreach box $boxes {
+    lassign $box xmin ymin xmax ymax
+    if {$xmin > $x} {
+      lappend regions [list band$index $x [$core yMin] $xmin $band_top]
+      incr index
+    }
+    set x [expr {max($x, $xmax)}]
+  }
+  if {$x < [$core xMax]} {
+    lappend regions [list band$index $x [$core yMin] [$core xMax] $band_top]
+  }
+  set width [expr {[$core xMax] - [$core xMin]}]
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend regions [list logic$column \
+      [expr {[$core xMin] + $column * $width / $columns}] $band_top \
+      [expr {[$core xMin] + ($column + 1) * $width / $columns}] [$core yMax]]
+  }
+  return $regions
+}
+
+# Index in regions of the region that holds a point: the box that holds
+# it, else (a point on a macro's edge or outside the core) the nearest box
+proc region_of_point {regions x y} {
+  set best 0
+  set best_dist -1
+  set index 0
+  foreach region $regions {
+    lassign $region name xmin ymin xmax ymax
+    set dx [expr {$x < $xmin ? $xmin - $x : ($x > $xmax ? $x - $xmax : 0)}]
+    set dy [expr {$y < $ymin ? $ymin - $y : ($y > $ymax ? $y - $ymax : 0)}]
+    set dist [expr {$dx + $dy}]
+    if {$best_dist < 0 || $dist < $best_dist} {
+      set best $index
+      set best_dist $dist
+    }
+    incr index
+  }
+  return $best
+}
+
+# Register clock pins below a clock net, through buffers and clock gates
+proc tree_registers_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
+      } elseif {[$master isSequential]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# The regional tree of one clock port (settings as for build_clock_tree,
+# with logic_columns, feed_cell, feed_fraction, bank_cell, bank_size and
+# level_cells for the two levels below each gate copy or root).
+#
+# Every register passes the port buffer, the centre buffer, its region's
+# feed buffer, a bank buffer, its clock gate copy or its region's root
+# buffer, and two buffer levels. The feed buffer stands feed_fraction of
+# the way from the centre to the region point (the centroid of the
+# region's clock pins), so that no region's path runs out and back; the
+# bank buffers, the copies and the root stand at the region point, each
+# bank driving at most bank_size copies and roots. The original gate
+# serves the first region that holds its registers; the copy for region r
+# is named <gate>_r<r> and has its enable and test enable on the
+# original's nets. Each macro clock pin gets a leaf buffer of its own below
+# a second-level buffer of its region's root, so that it passes as many
+# cells as the registers and never a clock gate. Returns report lines.
+proc build_region_tree {port settings} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set boxes [macro_boxes $block]
+  dict with settings {}
+  set halo_dbu [expr {round($halo * $dbu)}]
+  set span_dbu [expr {round($leaf_span * $dbu)}]
+  set db [ord::get_db]
+
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 64 "Clock port $port has no net."
+  }
+  set port_net [$bterm getNet]
+  lassign [clock_net_sinks $port_net] registers gates macros
+  set regions [floorplan_regions $block $logic_columns]
+  set lines [list [format "clock %s: %d free-running registers, %d clock gates, %d macros, %d regions (regional tree)" \
+                     $port [llength $registers] [llength $gates] [llength $macros] [llength $regions]]]
+
+  # Clock pins by region: free-running registers, each gate's registers,
+  # macro clock pins
+  set free  [dict create]
+  set gated [dict create]
+  set macro_pins [dict create]
+  set region_points [dict create]
+  set xs {}
+  set ys {}
+  foreach point [pin_points $registers] {
+    set region [region_of_point $regions {*}[lrange $point 1 2]]
+    dict lappend free $region $point
+    dict lappend region_points $region $point
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  # A gate gets a copy only in a region that holds at least copy_min of
+  # its registers; its registers in other regions (a few that spill into a
+  # channel or over a column's edge) join the copy whose region point is
+  # nearest to them, and where no region holds copy_min the region with the
+  # most of them takes all
+  set gate_index [dict create]
+  set index 0
+  foreach gate $gates {
+    dict set gate_index [$gate getName] $index
+    set by_region [dict create]
+    foreach point [pin_points [gated_sinks $gate]] {
+      dict lappend by_region [region_of_point $regions {*}[lrange $point 1 2]] $point
+      lappend xs [lindex $point 1]
+      lappend ys [lindex $point 2]
+    }
+    set kept {}
+    set most ""
+    dict for {region points} $by_region {
+      if {[llength $points] >= $copy_min} {
+        lappend kept $region
+      }
+      if {$most eq "" || [llength $points] > [llength [dict get $by_region $most]]} {
+        set most $region
+      }
+    }
+    if {[llength $kept] == 0} {
+      set kept [list $most]
+    }
+    set kept_points [dict create]
+    foreach region $kept {
+      dict set kept_points $region [centroid [dict get $by_region $region]]
+    }
+    dict for {region points} $by_region {
+      set home $region
+      if {$region ni $kept} {
+        lassign [centroid $points] cx cy
+        set best_dist -1
+        dict for {other point} $kept_points {
+          set dist [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+          if {$best_dist < 0 || $dist < $best_dist} {
+            set home $other
+            set best_dist $dist
+          }
+        }
+      }
+      foreach point $points {
+        dict lappend gated $home [list $gate $point]
+        dict lappend region_points $home $point
+      }
+    }
+    incr index
+  }
+  foreach iterm $macros {
+    lassign [iterm_center $iterm] x y
+    dict lappend macro_pins [region_of_point $regions $x $y] $iterm
+  }
+
+  # Centre of the bounding box of every register clock pin, which halves
+  # the reach to the farthest region
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [clear_point $boxes $core $halo_dbu $centre_x $centre_y] centre_x centre_y
+
+  # Trunk: a buffer at the port and repeaters on the way to the centre
+  set box    [$bterm getBBox]
+  set port_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set port_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  foreach iterm [concat $registers $macros] {
+    $iterm disconnect
+  }
+  foreach gate $gates {
+    [$gate findITerm CLK] disconnect
+  }
+  set trunk  [place_clock_buffer $trunk_cell port_buffer_$port $port_net $port_x $port_y]
+  set length [expr {(abs($centre_x - $port_x) + abs($centre_y - $port_y)) / double($dbu)}]
+  set steps  [expr {int(ceil($length / $trunk_step))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set x [expr {round($port_x + $fraction * ($centre_x - $port_x))}]
+    set y [expr {round($port_y + $fraction * ($centre_y - $port_y))}]
+    lassign [clear_point $boxes $core $halo_dbu $x $y] x y
+    set trunk [place_clock_buffer $trunk_cell clkbuf_${port}_trunk_$step $trunk $x $y]
+  }
+  set centre [place_clock_buffer $trunk_cell clkbuf_${port}_centre $trunk $centre_x $centre_y]
+  lappend lines [format "  trunk %.1f um from the port to the centre (%.1f, %.1f) in %d buffers" \
+                   $length [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] $steps]
+
+  set gate_master [$db findMaster $gate_cell]
+  set first_copy [dict create]
+  for {set region 0} {$region < [llength $regions]} {incr region} {
+    if {![dict exists $region_points $region] && ![dict exists $macro_pins $region]} {
+      continue
+    }
+    set name [lindex $regions $region 0]
+    if {[dict exists $region_points $region]} {
+      lassign [centroid [dict get $region_points $region]] px py
+    } else {
+      lassign [centroid [pin_points [dict get $macro_pins $region]]] px py
+    }
+    lassign [clear_point $boxes $core $halo_dbu $px $py] px py
+    set fx [expr {round($centre_x + $feed_fraction * ($px - $centre_x))}]
+    set fy [expr {round($centre_y + $feed_fraction * ($py - $centre_y))}]
+    lassign [clear_point $boxes $core $halo_dbu $fx $fy] fx fy
+    set feed [place_clock_buffer $feed_cell clkbuf_${port}_f$region $centre $fx $fy]
+
+    # Loads of the banks: the root (free-running registers or macros) and
+    # one copy of each gate with registers here
+    set loads {}
+    if {[dict exists $free $region] || [dict exists $macro_pins $region]} {
+      lappend loads [list root]
+    }
+    set by_gate [dict create]
+    if {[dict exists $gated $region]} {
+      foreach item [dict get $gated $region] {
+        lassign $item gate point
+        dict lappend by_gate [$gate getName] $point
+      }
+    }
+    foreach gate_name [lsort -dictionary [dict keys $by_gate]] {
+      lappend loads [list gate $gate_name]
+    }
+    set banks [expr {([llength $loads] + $bank_size - 1) / $bank_size}]
+    set bank_nets {}
+    for {set bank 0} {$bank < $banks} {incr bank} {
+      lappend bank_nets [place_clock_buffer $bank_cell clkbuf_${port}_b${region}_$bank $feed $px $py]
+    }
+
+    set load_index 0
+    set report_loads {}
+    foreach load $loads {
+      set bank_net [lindex $bank_nets [expr {$load_index % $banks}]]
+      incr load_index
+      if {[lindex $load 0] eq "root"} {
+        set root [place_clock_buffer $root_cell clkbuf_${port}_r${region}_root $bank_net $px $py]
+        set sinks [expr {[dict exists $free $region] ? [dict get $free $region] : {}}]
+        if {[llength $sinks] > 0} {
+          set plan [split_plan [llength $sinks] $leaf_size 2]
+          set leaves [grow_clock_levels $root $sinks $plan $level_cells clkbuf_${port}_r${region}_root \
+                        $boxes $core $halo_dbu $span_dbu]
+        } else {
+          set leaves {}
+        }
+        lappend report_loads [format "root %d registers in %d leaves" [llength $sinks] [llength $leaves]]
+        # The region's macro clock pins get a second-level buffer of their
+        # own below the root, at their centroid, and each pin a leaf buffer
+        # beside it. In trial T9 a macro leaf fed from the nearest
+        # second-level buffer of the region's few free-running registers
+        # stood 65 to 71 um from it and was the clock's latest pin.
+        if {[dict exists $macro_pins $region]} {
+          lassign [centroid [pin_points [dict get $macro_pins $region]]] mx my
+          lassign [clear_point $boxes $core $halo_dbu $mx $my] mx my
+          set best [place_clock_buffer [lindex $level_cells 0] clkbuf_${port}_r${region}_macro $root $mx $my]
+          foreach iterm [dict get $macro_pins $region] {
+            lassign [iterm_center $iterm] pin_x pin_y
+            set best_dist [expr {abs($mx - $pin_x) + abs($my - $pin_y)}]
+            lassign [clear_point $boxes $core $halo_dbu $pin_x $pin_y] x y
+            set index 0
+            while {[$block findInst clkbuf_${port}_macro_$index] ne "NULL"} {
+              incr index
+            }
+            set net [place_clock_buffer [lindex $level_cells end] clkbuf_${port}_macro_$index $best $x $y]
+            $iterm connect $net
+            lappend report_loads [format "macro %s below %s, %.1f um" [[$iterm getInst] getName] \
+                                    [[[$best getFirstOutput] getInst] getName] [expr {$best_dist / double($dbu)}]]
+          }
+        }
+        continue
+      }
+      set gate_name [lindex $load 1]
+      set gate [$block findInst $gate_name]
+      set sinks [dict get $by_gate $gate_name]
+      if {![dict exists $first_copy $gate_name]} {
+        dict set first_copy $gate_name $region
+        set copy $gate
+        $copy swapMaster $gate_master
+        set gclk [[$copy findITerm GCLK] getNet]
+      } else {
+        set copy [odb::dbInst_create $block $gate_master ${gate_name}_r$region]
+        foreach iterm [$gate getITerms] {
+          set pin_name [[$iterm getMTerm] getName]
+          if {$pin_name in {CLK GCLK} || [$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          [$copy findITerm $pin_name] connect [$iterm getNet]
+        }
+        set gclk [odb::dbNet_create $block clknet_${gate_name}_r$region]
+        $gclk setSigType CLOCK
+        [$copy findITerm GCLK] connect $gclk
+        foreach point $sinks {
+          [lindex $point 0] disconnect
+          [lindex $point 0] connect $gclk
+        }
+      }
+      [$copy findITerm CLK] connect $bank_net
+      $copy setLocation $px $py
+      $copy setPlacementStatus PLACED
+      set plan [split_plan [llength $sinks] $leaf_size 2]
+      set leaves [grow_clock_levels $gclk $sinks $plan $level_cells \
+                    clkbuf_${port}_r${region}_g[dict get $gate_index $gate_name] $boxes $core $halo_dbu $span_dbu]
+      lappend report_loads [format "%s %d registers in %d leaves" [$copy getName] [llength $sinks] [llength $leaves]]
+    }
+    lappend lines [format "  region %d (%s) at (%.1f, %.1f), feed at (%.1f, %.1f), %d banks, %d gate copies, %d clock pins" \
+                     $region $name [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] \
+                     [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}] $banks [dict size $by_gate] \
+                     [expr {[dict exists $region_points $region] ? [llength [dict get $region_points $region]] : 0}]]
+    foreach line $report_loads {
+      lappend lines "    $line"
+    }
+  }
+  foreach gate $gates {
+    if {![dict exists $first_copy [$gate getName]]} {
+      [$gate findITerm CLK] connect $centre
+      lappend lines "  gate [$gate getName] clocks no register: left at the centre"
+    }
+  }
+  check_gate_copies $block
+  return $lines
+}
+
+# A gate copy (<gate>_r<region>) has its enable and test enable on the
+# original gate's nets and drives registers only; the stage stops if not
+# (specification, section 8.3)
+proc check_gate_copies {block} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^(.*)_r[0-9]+$} [$inst getName] -> original]} {
+      continue
+    }
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gate [$block findInst $original]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      utl::error FLW 66 "Clock gate copy [$inst getName] has no original gate $original."
+    }
+    foreach pin {ENA SE} {
+      set net  [[$inst findITerm $pin] getNet]
+      set want [[$gate findITerm $pin] getNet]
+      if {$net eq "NULL" || $net ne $want} {
+        utl::error FLW 67 "Clock gate copy [$inst getName] has its $pin on another net than $original."
+      }
+    }
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[$master isBlock] || [string match ICG* [$master getName]] || ![$master isSequential]} {
+          utl::error FLW 68 "Clock gate copy [$inst getName] drives [[$iterm getInst] getName], which is no buffer or register."
+        }
+      }
+    }
+  }
+}
+
+# Clock arrival at the slow corner of the earliest and the latest of a list
+# of register clock pins (see latest_arrival)
+proc arrival_range {iterms} {
+  latest_arrival {}
+  set latest -1e30
+  set earliest 1e30
+  foreach iterm $iterms {
+    set pin [dict get $::clock_pin_of $iterm]
+    set value    [get_property $pin arrival_max_rise]
+    set latest   [expr {max($latest, $value)}]
+    set earliest [expr {min($earliest, $value)}]
+  }
+  return [list $earliest $latest]
+}
+
+# Feed buffers of a regional tree with the register clock pins below
+# each: a list of {region inst pins}
+proc region_feeds {port} {
+  set feeds {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^clkbuf_${port}_f(\[0-9\]+)\$" [$inst getName] -> region]} {
+      set pins [tree_registers_below [[$inst findITerm Y] getNet]]
+      if {[llength $pins] > 0} {
+        lappend feeds [list $region $inst $pins]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $feeds]
+}
+
+# The feed cell of each region whose latest register comes nearest the
+# target without passing it by more than tolerance ps, given a table of
+# region -> {cell latest} and an offset by region to add to the table.
+# Returns {target {region cell ...}}: the target is the latest of the
+# regions' earliest options, so that the balance costs no latency.
+proc choose_feed_cells {table offsets tolerance} {
+  set target -1e30
+  dict for {region options} $table {
+    set offset [dict get $offsets $region]
+    set earliest [tcl::mathfunc::min {*}[lmap option $options {lindex $option 1}]]
+    set target [expr {max($target, $earliest + $offset)}]
+  }
+  set chosen [dict create]
+  dict for {region options} $table {
+    set offset [dict get $offsets $region]
+    set best ""
+    set best_late 0
+    foreach option $options {
+      lassign $option cell late
+      set late [expr {$late + $offset}]
+      if {$late > $target + $tolerance} {
+        continue
+      }
+      if {$best eq "" || abs($late - $target) < abs($best_late - $target)} {
+        set best $cell
+        set best_late $late
+      }
+    }
+    dict set chosen $region $best
+  }
+  return [list $target $chosen]
+}
+
+# The regions of a regional tree are balanced by the size of their feed
+# buffers, on placement estimates at the slow corner. Every feed takes
+# each cell of feed_cells in turn, and each region's latest register is
+# read on estimates made again for each (a swapped driver's net loses its
+# estimate, which read 22 ps early in trial T9b); cells whose net's slew
+# exceeds slew_limit ps are left out. Each region then takes the cell that
+# brings its latest register nearest the target (choose_feed_cells). A
+# feed's size moves the centre net's load, and so every region, by a few
+# ps, which the final figures show. Delay does not fall with size here: in
+# trial T9 a BUFx24 feed, whose input loads the centre net most, was 20 ps
+# slower than a BUFx16f. The table is kept in ::feed_table for the
+# correction on the global route (correct_region_feeds). Returns report
+# lines.
+proc balance_region_feeds {port feed_cells tolerance slew_limit} {
+  set db    [ord::get_db]
+  set feeds [region_feeds $port]
+  estimate_parasitics -placement
+  set before [dict create]
+  foreach feed $feeds {
+    lassign $feed region inst pins
+    dict set before $region [list [[$inst getMaster] getName] {*}[arrival_range $pins]]
+  }
+  set table   [dict create]
+  set offsets [dict create]
+  foreach cell $feed_cells {
+    foreach feed $feeds {
+      [lindex $feed 1] swapMaster [$db findMaster $cell]
+    }
+    estimate_parasitics -placement
+    foreach feed $feeds {
+      lassign $feed region inst pins
+      dict set offsets $region 0.0
+      if {[net_load_slew [[$inst findITerm Y] getNet]] <= $slew_limit} {
+        dict lappend table $region [list $cell [lindex [arrival_range $pins] 1]]
+      }
+    }
+  }
+  lassign [choose_feed_cells $table $offsets $tolerance] target chosen
+  foreach feed $feeds {
+    lassign $feed region inst pins
+    $inst swapMaster [$db findMaster [dict get $chosen $region]]
+  }
+  set ::feed_table $table
+  estimate_parasitics -placement
+  set lines [list [format "target %.1f ps (latest register at SS, placement estimates), tolerance %.0f ps, feed slew at most %.0f ps" \
+                     $target $tolerance $slew_limit]]
+  foreach feed $feeds {
+    lassign $feed region inst pins
+    lassign [dict get $before $region] original early late
+    lassign [arrival_range $pins] early_after late_after
+    set measured [lmap option [dict get $table $region] {
+      format "%s %.1f" [string map {_ASAP7_75t_SL ""} [lindex $option 0]] [lindex $option 1]}]
+    lappend lines [format "region %2s %4d registers: %-20s %6.1f to %6.1f ps -> %-20s %6.1f to %6.1f ps (measured: %s)" \
+                     $region [llength $pins] $original $early $late [[$inst getMaster] getName] \
+                     $early_after $late_after [join $measured {, }]]
+  }
+  return $lines
+}
+
+# On the tree's global route the regions whose wires run in the macro
+# channels read later than on placement estimates: in trial T9b the
+# channel between the policer macros by 40 ps more than the others. The
+# regions' latest registers are read once on the route, each region's
+# difference from the estimate of its current feed cell is added to its
+# row of ::feed_table, and the cells are chosen again (choose_feed_cells).
+# Changed feeds are swapped inside an incremental global route. One read
+# only, no rounds: two routes of one database differ at single registers
+# by up to 64 ps (back-end run record, section 17.6), and a round would
+# chase that. Returns report lines.
+proc correct_region_feeds {port tolerance} {
+  set db    [ord::get_db]
+  set feeds [region_feeds $port]
+  estimate_parasitics -global_routing
+  set offsets [dict create]
+  set routed  [dict create]
+  foreach feed $feeds {
+    lassign $feed region inst pins
+    set late [lindex [arrival_range $pins] 1]
+    dict set routed $region $late
+    set cell [[$inst getMaster] getName]
+    set estimate ""
+    foreach option [dict get $::feed_table $region] {
+      if {[lindex $option 0] eq $cell} {
+        set estimate [lindex $option 1]
+      }
+    }
+    dict set offsets $region [expr {$estimate eq "" ? 0.0 : $late - $estimate}]
+  }
+  lassign [choose_feed_cells $::feed_table $offsets $tolerance] target chosen
+  global_route -start_incremental
+  set changed 0
+  foreach feed $feeds {
+    lassign $feed region inst pins
+    set cell [dict get $chosen $region]
+    if {$cell ne [[$inst getMaster] getName]} {
+      $inst swapMaster [$db findMaster $cell]
+      incr changed
+    }
+  }
+  if {$changed > 0} {
+    global_connect
+    detailed_placement
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set lines [list [format "target %.1f ps (latest register at SS on the global route), %d feeds changed" $target $changed]]
+  foreach feed $feeds {
+    lassign $feed region inst pins
+    lassign [arrival_range $pins] early late
+    lappend lines [format "region %2s: route less estimate %+6.1f ps, latest %6.1f ps -> %-20s %6.1f to %6.1f ps" \
+                     $region [dict get $offsets $region] [dict get $routed $region] \
+                     [[$inst getMaster] getName] $early $late]
+  }
+  return $lines
+}
+
+# Latest slew at the loads of a net, at the slow corner
+proc net_load_slew {net} {
+  set slew 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+  }
+  return $slew
+}
+
+# Clock arrival by region at the slow and the fast corner: earliest and
+# latest register of each region, and of each gate copy and root within
+# it. Returns report lines.
+proc region_arrival_report {port} {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach inst [lsort -dictionary [lmap i [$block getInsts] {$i getName}]] {
+    if {![regexp "^clkbuf_${port}_b(\[0-9\]+)_0\$" $inst -> region]} {
+      continue
+    }
+    set feed [$block findInst clkbuf_${port}_f$region]
+    set pins [tree_registers_below [[$feed findITerm Y] getNet]]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    lassign [arrival_range $pins] early late
+    lappend lines [format "region %2s: %4d registers %6.1f to %6.1f ps" $region [llength $pins] $early $late]
+  }
+  return $lines
+}
+
+# Setup and hold at the enable pins of the clock gates and their copies:
+# a copy sees the clock about two buffer levels before its registers, so
+# its enable path has that much less time (design review record, item
+# RT-8). Returns report lines.
+proc gate_enable_report {} {
+  set count 0
+  set worst_setup 1e30
+  set worst_hold  1e30
+  set setup_pin ""
+  set hold_pin  ""
+  # Of the kit's cells, only the clock gates have an ENA pin
+  foreach pin [get_pins -hierarchical */ENA] {
+    incr count
+    set setup [get_property $pin slack_max]
+    set hold  [get_property $pin slack_min]
+    if {$setup ne "" && $setup < $worst_setup} {
+      set worst_setup $setup
+      set setup_pin [get_full_name $pin]
+    }
+    if {$hold ne "" && $hold < $worst_hold} {
+      set worst_hold $hold
+      set hold_pin [get_full_name $pin]
+    }
+  }
+  if {$count == 0} {
+    return "Clock gate enables: no clock gate found"
+  }
+  return [format "Clock gate enables (%d gates and copies): worst setup %.1f ps (%s), worst hold %.1f ps (%s)" \
+            $count $worst_setup $setup_pin $worst_hold $hold_pin]
 }

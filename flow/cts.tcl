@@ -19,28 +19,39 @@ set sdc_func        [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "c
 # platform's default clock estimate assumes
 set clock_layer     M5
 
-# Trees of the two clocks (build_clock_tree). Every clk register passes the
-# port buffer, the centre buffer, its clock gate or the root buffer, three
-# buffer levels and the pad buffers of its branch. The clock port stands
-# over the centre, so the trunk needs no repeater (one goes in every
-# trunk_step um). Leaves of at most 16 clock pins within 24 um of half
-# perimeter keep the clock-pin slew under the limit at TT: on C4's
-# placement, leaves cut by count alone reached 82.3 ps at SS. The clk tree
-# is SLVT, which took its latest register from 400.2 to 386.9 ps at SS on
-# placement estimates (back-end run record, section 16).
+# Trees of the two clocks. The clk tree is regional (build_region_tree):
+# the clock reaches a point in each region of the floorplan (three columns
+# of the logic band, and the macro band's channels and stage columns)
+# through the port buffer, the centre buffer, the region's feed buffer and
+# a bank buffer; there every clock gate with registers in the region has a
+# copy of its own beside the root buffer of the region's free-running
+# registers, and two buffer levels below each reach leaves of at most 16
+# clock pins within 24 um of half perimeter, which keep the clock-pin slew
+# under the limit at TT (on C4's placement, leaves cut by count alone
+# reached 82.3 ps at SS). The levels down to the copies are SLVT; the two
+# levels below them are LVT, which draw less leakage on the tree's largest
+# share of buffers (design review record, item RT-11). ring_clk keeps the
+# tree of build_clock_tree: trunk, centre, its gate or root, two levels.
 set tree_settings {
   clk {
-    trunk_cell  BUFx24_ASAP7_75t_SL
-    trunk_step  100
-    root_cell   BUFx24_ASAP7_75t_SL
-    gate_cell   ICGx5_ASAP7_75t_SL
-    leaf_size   16
-    leaf_span   24
-    levels      3
-    level_cells {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-    halo        3.0
+    regional      1
+    trunk_cell    BUFx24_ASAP7_75t_SL
+    trunk_step    100
+    feed_cell     BUFx16f_ASAP7_75t_SL
+    feed_fraction 0.5
+    bank_cell     BUFx16f_ASAP7_75t_SL
+    bank_size     8
+    copy_min      16
+    root_cell     BUFx24_ASAP7_75t_SL
+    gate_cell     ICGx5_ASAP7_75t_SL
+    logic_columns 3
+    leaf_size     16
+    leaf_span     24
+    level_cells   {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    halo          3.0
   }
   ring_clk {
+    regional    0
     trunk_cell  BUFx12_ASAP7_75t_L
     trunk_step  80
     root_cell   BUFx12_ASAP7_75t_L
@@ -57,6 +68,14 @@ set regroup_buffer  BUFx12_ASAP7_75t_L
 # Pad buffers of the branch balance, SLVT like the clk tree so that the
 # balance holds from SS to FF
 set pad_cell           BUFx12_ASAP7_75t_SL
+
+# Feed buffer sizes that the region balance measures; the balance's
+# tolerance in ps, and the slew at a feed's loads in ps at SS that a
+# smaller feed may not pass
+set feed_cells {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+                BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set region_tolerance   5
+set feed_slew          60
 set balance_tolerance  20
 set balance_rounds     6
 
@@ -103,14 +122,45 @@ set_wire_rc -clock -layer $clock_layer
 
 set build_report {}
 dict for {port settings} $tree_settings {
-  lappend build_report {*}[build_clock_tree $port $settings]
+  if {[dict get $settings regional]} {
+    lappend build_report {*}[build_region_tree $port $settings]
+  } else {
+    lappend build_report {*}[build_clock_tree $port $settings]
+  }
 }
+set regional_ports [dict keys [dict filter $tree_settings script {port settings} {dict get $settings regional}]]
+set branch_ports   [dict keys [dict filter $tree_settings script {port settings} {expr {![dict get $settings regional]}}]]
 
 # New cells join the supplies before legalization
 global_connect
 detailed_placement
 check_placement
 step_done "trees built"
+
+# ----------------------------------------------------------------------------
+# Region balance
+# ----------------------------------------------------------------------------
+
+# The regions lie about 30 to 155 um from the centre (C6's placement), so
+# the feed buffers are sized until the regions' latest registers meet
+# (balance_region_feeds); the sizes are chosen once more on the global
+# route below (correct_region_feeds). Run C6's tree on the same placement
+# arrived 88 ps apart at its first-level branches.
+set_route_layers
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_flow_constraints $sdc_func
+set region_report {}
+foreach port $regional_ports {
+  lappend region_report "clock $port"
+  foreach line [balance_region_feeds $port $feed_cells $region_tolerance $feed_slew] {
+    lappend region_report "  $line"
+  }
+}
+global_connect
+detailed_placement
+check_placement
+step_done "regions balanced"
 
 # ----------------------------------------------------------------------------
 # Branch balance
@@ -124,7 +174,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints $sdc_func
 set balance_report {}
-foreach port [dict keys $tree_settings] {
+foreach port $branch_ports {
   lappend balance_report "clock $port"
   foreach line [balance_clock_branches $port $pad_cell $balance_tolerance $balance_rounds] {
     lappend balance_report "  $line"
@@ -192,8 +242,15 @@ for {set round 1} {$round <= $split_rounds} {incr round} {
     break
   }
 }
+set route_region_report {}
+foreach port $regional_ports {
+  lappend route_region_report "clock $port"
+  foreach line [correct_region_feeds $port $region_tolerance] {
+    lappend route_region_report "  $line"
+  }
+}
 set grt_balance_report {}
-foreach port [dict keys $tree_settings] {
+foreach port $branch_ports {
   lappend grt_balance_report "clock $port, first-level branches"
   foreach line [balance_clock_branches $port $pad_cell $balance_tolerance $balance_rounds global_routing] {
     lappend grt_balance_report "  $line"
@@ -206,6 +263,13 @@ foreach port [dict keys $tree_settings] {
 check_placement
 estimate_parasitics -global_routing
 set grt_tree_report [clock_tree_report]
+set grt_region_report {}
+foreach port $regional_ports {
+  lappend grt_region_report "clock $port"
+  foreach line [region_arrival_report $port] {
+    lappend grt_region_report "  $line"
+  }
+}
 step_done "clones and balance on the global route"
 
 # ----------------------------------------------------------------------------
@@ -269,6 +333,11 @@ foreach line $build_report {
 }
 puts $report "clock tree cells fixed in place  [llength $clock_cells]"
 puts $report ""
+puts $report "Region balance (feed buffer sizes, SS, placement parasitics)"
+foreach line $region_report {
+  puts $report "  $line"
+}
+puts $report ""
 puts $report "Branch balance (latest register of each first-level branch, SS, placement parasitics)"
 foreach line $balance_report {
   puts $report "  $line"
@@ -284,6 +353,11 @@ foreach line $split_report {
   puts $report "  $line"
 }
 puts $report ""
+puts $report "Region balance corrected on the global route (feed buffer sizes, SS)"
+foreach line $route_region_report {
+  puts $report "  $line"
+}
+puts $report ""
 puts $report "Branch balance on the global route (latest register of each first-level branch, SS)"
 foreach line $grt_balance_report {
   puts $report "  $line"
@@ -291,6 +365,10 @@ foreach line $grt_balance_report {
 puts $report ""
 puts $report "Clock tree on the global route, before repair"
 puts $report $grt_tree_report
+puts $report "Regions on the global route, before repair (registers' clock arrival at SS)"
+foreach line $grt_region_report {
+  puts $report "  $line"
+}
 puts $report ""
 puts $report "Port registers clocked one buffer early (leaves over $port_late ps after sign-off's mean, estimated)"
 foreach line $port_report {
@@ -307,6 +385,7 @@ puts $report $tree_report
 puts $report "Clock tree after repair"
 puts $report [clock_tree_report]
 puts $report [timing_summary "After repair, placement parasitics"]
+puts $report [gate_enable_report]
 puts $report [cell_summary]
 puts $report ""
 puts $report "Step times (from the stage's start)"
