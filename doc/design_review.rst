@@ -387,10 +387,10 @@ alone, with a grid of regions in place of the floorplan's. T8c read
 the ``clk`` registers at 315.6 / 356.8 / 461.0 ps at SS on a fresh global
 route (skew 145.4 ps), with its region points at 236 to 295 ps. The plan
 was reviewed from the requirements, the locked limits, the specification
-and the back-end run record, sections 16 and 17. Nothing in it is in the
-flow yet, and of the covers below only the first parts of RT-2's,
-RT-9's and RT-10's have been run. The following table
-gives the cases.
+and the back-end run record, sections 16 and 17. The following table
+gives the cases as reviewed; section 5.1 gives what the tree that went
+into the flow (commit a49a289) changed for each, and which covers have
+been run.
 
 .. list-table::
    :header-rows: 1
@@ -616,3 +616,93 @@ Not counted as faults: the cell count (the clock tree stage of T8 left
 46,901 cells against C6's 47,840, and the target after the ECO is 54,000),
 the IR drop (the gates leave the centre, where C5's VSS peak stood) and
 hold at the enables of the copies (RT-8).
+
+5.1 Fixes taken and covers run
+------------------------------
+
+The regional tree went into the flow at commit a49a289 (specification,
+sections 8.2 and 8.3). The trials are T9 to T9c on C6's placement (back-end
+run record, section 18.1); T9c is the committed stage, and its figures are
+the own clock report on a fresh global route of its clock tree database.
+The clean run at that commit, C7, gives the rest (back-end run record,
+section 18.2). The table says for each case what was done and what was
+run; where a cover has not been run, it says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Item
+     - Fix taken
+     - Cover run and result
+   * - RT-1
+     - Eight regions from the floorplan (five gaps of the macro band, three
+       logic-band columns); each region has its own feed buffer halfway to
+       its point, so no path runs out and back. The binary tree is gone:
+       port, centre, feed, bank, gate copy or root, two levels.
+     - T9c: gates and copies at 183.1 to 245.3 ps (budget about 267 ps),
+       latest register 366.1 ps at SS (budget about 382 ps). Routed: run
+       C7.
+   * - RT-2
+     - The balance sizes the feed buffers from a table measured on
+       placement estimates (each size read, not assumed), and corrects the
+       sizes once from one read of the global route; no rounds.
+     - T9c: the stage's global route read the regions 6.7 to 71.8 ps later
+       than estimates; after the correction the regions' latest registers
+       lie at 298.9 to 356.6 ps on that route. The near regions were
+       already at the smallest feed that keeps 60 ps of slew, so the
+       balance could not slow them further. Routed against the stage's
+       figures: run C7.
+   * - RT-3
+     - A bank level in every region; both lower levels below every copy
+       and root, however small.
+     - T9c: 10,195 ``clk`` registers pass seven cells and 5 port
+       registers six (their leaf clocked one buffer early, section 8.3);
+       every macro clock pin seven.
+   * - RT-4
+     - Not taken: the balance is judged at SS only.
+     - T9c at FF: 166.5 / 209.0 / 258.6 ps, skew 92.1 ps (at SS 98.3
+       ps). The port registers' distance from the mean at SS, TT and FF:
+       sign-off's clock check in C7.
+   * - RT-5
+     - Not taken: no bound on the spread between the copies and the root
+       of a region is stated or enforced.
+     - T9c: the registers of one region spread by 8 to 61 ps at SS on the
+       stage's global route, which now sets the skew. Hold cells and hold
+       after the ECO: C7.
+   * - RT-6
+     - The clones and repeaters on the global route (80 ps) cover every
+       tree buffer below the copies and roots, channel regions included.
+     - T9c: two buffers of the policer channel's region cloned; worst
+       clock-pin slew 31.2 ps at SS on the stage's global route. The
+       legalizer's moves of the region-point cells were not reported.
+       Sign-off's slew limits: C7.
+   * - RT-7
+     - A region with a macro clock pin gets a root buffer, even without
+       free-running registers, and a second-level buffer of its own at the
+       macro pins; the stage stops if a copy drives a macro.
+     - T9c: the six macro clock pins pass seven cells, none behind a gate,
+       at 294.4 to 333.4 ps. Gate-level simulation and hold at the macro
+       inputs: C7.
+   * - RT-8
+     - The stage reports setup and hold at every gate's and copy's enable
+       pin. Register cloning for a missed enable was not needed and is not
+       in the flow.
+     - T9c: worst setup +95.3 ps and worst hold +99.3 ps at the 115 enable
+       pins after the stage's repair, on placement estimates. Routed: C7's
+       sign-off slack check.
+   * - RT-9
+     - Section 8 of the specification states the copies; the stage stops
+       if a copy's enable or test enable is on another net than the
+       original's, or if a copy drives anything but buffers and registers.
+     - Sign-off's equivalence, RTL comparison, structure check and
+       gate-level simulation: C7.
+   * - RT-10
+     - As RT-9; the chains are stitched by clock leaf after the copies
+       exist.
+     - Own scan shift simulation through every chain: C7.
+   * - RT-11
+     - The two levels below the copies and roots are LVT; the levels above
+       stay SLVT. No power budget for the clock network is stated.
+     - Sign-off's power on the bench workload: C7.
+
