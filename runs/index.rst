@@ -572,6 +572,19 @@ tool's lines, the diagnosis and the fix.
      - -
      - -
      - back-end run record, section 17.6
+   * - T9 to T9c
+     - 778e917
+     - clock tree stage with the regional tree of floorplan regions, gate
+       copies and sized feeds, on C6's placement (trials; T9c as
+       committed at a49a289)
+     - 7
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - back-end run record, section 18.1
 
 Area is the macro and cell area reported by synthesis for S1, the
 standard-cell area at global placement, before scan stitching, for the P
@@ -593,7 +606,7 @@ routed database, with its routing stage's cell area; its ECO'd database passed s
 sign-off run of those two checks (not recorded), like C4's. The K rows ran
 the clock tree stage alone (setup at SS after its repair, placement
 estimates). C5's and C6's first rows are their routing stages' extracted
-timing, their second the recorded sign-off run. T7's and T8's setup
+timing, their second the recorded sign-off run. T7's, T8's and T9's setup
 figures are their clock tree stages' after repair, at SS on placement
 estimates. T4's hold figure is at FF on its global
 route after the hold recovery.
