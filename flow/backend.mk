@@ -14,6 +14,7 @@ CTS_SCRIPT      = flow/cts.tcl
 ROUTE_SCRIPT    = flow/route.tcl
 FINISH_SCRIPT   = flow/finish.tcl
 ECO_SCRIPT      = flow/eco.tcl
+INSERT_SCRIPT   = flow/eco_insert.tcl
 VIEWS_SCRIPT    = flow/views.tcl
 GDS_SCRIPT      = flow/gds.py
 IMAGE_SCRIPT    = flow/layout_image.py
@@ -29,8 +30,9 @@ CELL_GDS        = $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
 BLACK_BOXES     = fakeram.*
 
 # The database that is signed off and handed over: eco_final from the ECO
-# stage (threshold swaps on the finished database, same wires), or final
-# from the finish stage (SIGNED_STEM=final)
+# stage (threshold swaps on the finished database, then delay cells and
+# buffers in an incremental route), or final from the finish stage
+# (SIGNED_STEM=final)
 SIGNED_STEM    ?= eco_final
 
 VIEWS_DIR       = $(SAV_DIR)/views
@@ -116,11 +118,18 @@ $(STAMPS)/eco.stamp: FORCE | $(SAV_DIR)/final.odb
 $(SAV_DIR)/eco.odb: $(STAMPS)/eco.stamp
 	$(call backend_run,$(ECO_SCRIPT),$@,10_eco,$(ROUTE_THREADS))
 
-$(STAMPS)/eco_finish.stamp: FORCE | $(SAV_DIR)/eco.odb
-	$(call stage_stamp,$(FINISH_SCRIPT),$(SAV_DIR)/eco.odb)
+# Delay cells and buffers for what the swaps leave, judged on the same SPEF
+$(STAMPS)/eco_insert.stamp: FORCE | $(SAV_DIR)/eco.odb
+	$(call stage_stamp,$(INSERT_SCRIPT),$(SDC_FUNC) $(SDC_SHIFT) $(SAV_DIR)/eco.odb $(SAV_DIR)/7_route.spef)
+
+$(SAV_DIR)/eco_insert.odb: $(STAMPS)/eco_insert.stamp
+	$(call backend_run,$(INSERT_SCRIPT),$@,10_eco_insert,$(ROUTE_THREADS))
+
+$(STAMPS)/eco_finish.stamp: FORCE | $(SAV_DIR)/eco_insert.odb
+	$(call stage_stamp,$(FINISH_SCRIPT),$(SAV_DIR)/eco_insert.odb)
 
 $(SAV_DIR)/eco_final.odb: $(STAMPS)/eco_finish.stamp
-	$(call backend_run,$(FINISH_SCRIPT),$@,11_eco_finish,$(THREADS),FINISH_INPUT=$(SAV_DIR)/eco.odb FINISH_OUTPUT=$(SAV_DIR)/eco_final)
+	$(call backend_run,$(FINISH_SCRIPT),$@,11_eco_finish,$(THREADS),FINISH_INPUT=$(SAV_DIR)/eco_insert.odb FINISH_OUTPUT=$(SAV_DIR)/eco_final)
 
 $(STAMPS)/eco_gds.stamp: FORCE | $(SAV_DIR)/eco_final.odb
 	@$(PYTHON) flow/stamp.py $@ $(GDS_SCRIPT) $(KLAYOUT_TECH) $(KIT_LAYER_MAP) $(CELL_GDS) $(SAV_DIR)/eco_final.def
