@@ -706,3 +706,33 @@ run; where a cover has not been run, it says so.
        stay SLVT. No power budget for the clock network is stated.
      - Sign-off's power on the bench workload: C7.
 
+
+Run C7 (``make signoff`` at commit a49a289; back-end run record, section
+18.2) ran the covers that the table leaves to it:
+
+- RT-1: latest ``clk`` register 368.9 ps at SS on the routed extraction
+  (target at most 400 ps), gates and copies at 175.3 to 255.4 ps. Covered
+  and met.
+- RT-2: the gates and copies arrive over 80.1 ps on the routed extraction;
+  the near regions had the smallest feed that keeps 60 ps of slew, so the
+  balance could not close the regions. Open (skew 109.3 ps at SS).
+- RT-4: sign-off's clock check put the port registers within 41.2, 39.2
+  and 39.4 ps of the mean at SS, TT and FF (limit 55.6 ps). Covered and
+  met, although the balance is judged at SS only.
+- RT-5: 2,344 hold cells, 1,078 of them from clock difference (median
+  57.2 ps); hold at FF after the ECO -2.4 ps at one endpoint whose launch
+  and capture registers hang below two copies of one region, 65 ps apart.
+  Open: the case's fix was not taken.
+- RT-6: every slew and capacitance item of sign-off passed (worst 272.6 ps
+  at SS, on a data net); clock-pin slew 21.8 ps at TT. Covered and met.
+- RT-7: gate-level simulation passed (its twelve tests from four initial
+  states each); the macro clock pins at 288.2 to 315.6 ps; 5 hold cells at
+  macro inputs and no hold miss there. Covered and met.
+- RT-8: no enable pin of a gate or copy is among sign-off's timing misses.
+  Covered and met.
+- RT-9 and RT-10: equivalence, RTL comparison, structure, crossings and
+  gate-level simulation passed on the netlist with the 79 copies, and the
+  own scan shift simulation through every chain. Covered and met.
+- RT-11: 51.77 mW on the bench workload (below 51.9 mW), the clock network
+  4.19 mW (C6 7.4 mW), leakage 1.28 mW. Covered and met; no budget for the
+  clock network was stated.

@@ -585,6 +585,40 @@ tool's lines, the diagnosis and the fix.
      - -
      - -
      - back-end run record, section 18.1
+   * - C7
+     - 778e917
+     - make signoff at a49a289, empty build folder (routed database)
+     - 7
+     - -48.1
+     - -313
+     - -2.4
+     - 0
+     - 0
+     - -
+     - back-end run record, section 18.2
+   * - C7
+     - 778e917
+     - make signoff at a49a289, empty build folder (after the ECO,
+       sign-off: FAIL, slack open, electrical's row stale)
+     - 7
+     - -16.9
+     - -17
+     - -2.4
+     - 0
+     - 0
+     - 8,738
+     - back-end run record, section 18.2
+   * - T10
+     - 778e917
+     - the ECO's insertion step on C7's swapped database (trial)
+     - 7
+     - -16.9
+     - -17
+     - +7.5
+     - 0
+     - 0
+     - -
+     - back-end run record, section 18.4
 
 Area is the macro and cell area reported by synthesis for S1, the
 standard-cell area at global placement, before scan stitching, for the P
@@ -605,8 +639,9 @@ recorded run of ``make signoff``. X5's row is sign-off's slack on its
 routed database, with its routing stage's cell area; its ECO'd database passed slack and electrical in a
 sign-off run of those two checks (not recorded), like C4's. The K rows ran
 the clock tree stage alone (setup at SS after its repair, placement
-estimates). C5's and C6's first rows are their routing stages' extracted
-timing, their second the recorded sign-off run. T7's, T8's and T9's setup
+estimates). C5's, C6's and C7's first rows are their routing stages' extracted
+timing, their second the recorded sign-off run. T10's figures are its
+own report on its extraction (flow constraints). T7's, T8's and T9's setup
 figures are their clock tree stages' after repair, at SS on placement
 estimates. T4's hold figure is at FF on its global
 route after the hold recovery.

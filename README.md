@@ -31,27 +31,34 @@ Release 1.1 is handed over from C4's signed database with the views that
 `make views` builds (Benitoite-SAV integration datasheet). Release 1.0
 (commit e372886, run C3) was not signed off.
 
-Since 9717dc1 the `clk` tree is built from the locations of its clock
-pins (`flow/clock_tree.tcl`), the clock port stands at the middle of the
-north edge, the clock tree stage no longer repairs hold, and the ECO no
-longer swaps clock cells for hold (specification, section 8.3). Since
-commit 4c2cae4 the clock tree stage also judges the tree on its global
-route (buffers over 80 ps of slew cloned or given a repeater, branches
-balanced again) and stitches the scan chains again by clock leaf, and the
-routing stage removes hold cells that its paths do not need (hold
-recovery). The flow at the head is that of commit 4c2cae4; later commits
-change documents only.
+Since 9717dc1 the `clk` tree is regional (commit a49a289; specification,
+section 8.3): the clock reaches a point in each of eight regions of the
+floorplan through a centre, feed and bank buffers, each clock gate is
+copied into the regions that hold its registers (79 copies of the 36
+gates, on the original's enable nets), and two LVT buffer levels reach
+the registers; the feed buffers are sized to balance the regions on
+placement estimates and once on the global route. The clock port stands
+at the middle of the north edge, the clock tree stage repairs no hold,
+the scan chains are stitched again by clock leaf, the routing stage
+removes hold cells that its paths do not need, and the ECO swaps no clock
+cell for hold. After run C7 the ECO stage gained a second step
+(`flow/eco_insert.tcl`): delay cells and buffers for the hold, slew and
+capacitance misses that the threshold swaps leave, routed incrementally.
+That step ran on C7's database (trial T10) but not yet in a run of
+`make signoff` from an empty build folder, so the flow at the head has
+not been signed off; later commits change documents only.
 
-Run C6, `make signoff` from an empty build folder at commit 4c2cae4
-(2 h 20 min), gave **SIGNOFF OPEN sav (not signed off): 26 passed; open:
-slack, electrical**: hold at FF -14.1 ps at 3 endpoints after the ECO,
-2 pins over the 320 ps slew limit and one clock gate over its
-capacitance limit, all listed in `signoff/pending` with their causes
-(back-end run record, section 17.5). Run C5 (commit a38163f) had failed
-the same two checks. The table of targets gives C4's figures, those of
-the signed release, which `make signoff` rebuilds from a checkout of
-commit 9717dc1; C6's figures against the same targets are in the list
-below and in the back-end run record, section 17.7.
+Run C7, `make signoff` from an empty build folder at commit a49a289 (2 h
+59 min), gave **SIGNOFF FAIL sav (not signed off): 26 passed; failed:
+electrical; open: slack**. Electrical failed only because its pending row
+from C6 no longer had anything under it: every slew and capacitance item
+passed, and the row is gone. Slack is open with one endpoint each: setup
+at SS -16.9 ps and hold at FF -2.4 ps after the ECO (`signoff/pending`;
+back-end run record, section 18.2). All nine own checks passed. C7 is the
+third attempt on the clock tree targets; the table of targets gives C4's
+figures, those of the signed release, which `make signoff` rebuilds from a
+checkout of commit 9717dc1, and C7's figures against the same targets are
+in the list below and in the back-end run record, section 18.3.
 
 ## Targets
 
@@ -88,57 +95,56 @@ was recorded (`runs/signoff.csv`; back-end run record, section 15).
 
 ## Open
 
-`signoff/pending` lists slack and electrical from run C6 at commit
-4c2cae4. Open against the plan of the clock tree work, with C6's figures
-(back-end run record, section 17; own clock report at SS on the
-database after the ECO, with the views' SPEF, unless said otherwise):
+`signoff/pending` lists slack from run C7 at commit a49a289, and the
+targets of the clock tree work that three attempts (C5, C6, C7) missed,
+each with its best figure and cause (back-end run record, section 18; own
+clock report at SS on the database after the ECO, with the views' SPEF,
+unless said otherwise):
 
-- `clk` latency and skew: latest register 524.7 ps (target at most 400;
-  C5 498.0, C4 664.0), skew 160.3 ps (target at most 80; C5 187.0, C4
-  260.4), mean 412.6 ps; at FF 242.4 / 274.0 / 367.6 ps, skew 125.2 ps.
-  The clock gates stand at the centre and drive first-level nets up to
-  164 um long, whose delay depends on their route; the balance judged on
-  the stage's incremental global route read the latest register 82 ps
-  early, and judged on a fresh route each round (trial T7) it did not
-  converge: two fresh global routes of one database with no edit differ
-  by up to 64 ps at single registers. A regional tree with the clock
-  gates copied to their loads (trials T8 to T8d) was, without any balance
-  (T8), 65 ps earlier on the mean and 52 ps on the latest register, but
-  its regions arrive 82 ps apart, since its binary tree runs out and back
-  to regions near the centre, and a balance of the regions against the
-  global route did not settle (T8b, T8d). It is not in the flow; sign-off's
-  logic checks and the scan shift simulation pass on T8's clock tree
-  database, and the review of its plan (design review record, section 5)
-  lists 11 cases, three of them high (latency budget, a balance that
-  settles, power), that trials must cover before it goes in. C6 is the
-  second of the attempts on these targets.
-- Timing before the ECO: C6 routed at -49.2 ps of setup at SS (aim about
-  -20 ps) and -14.1 ps of hold at FF (target: met). After the ECO, setup is
-  met (+6.3 ps) and hold at FF stays at -14.1 ps at 3 endpoints, from 82
-  ps of clock difference between two first-level branches of the forward
-  stage.
-- Cells after the ECO: 54,128 (target at most 54,000; C5 59,929, C4
-  60,932).
-- Power on the bench workload: 55.2 mW (target below 51.9 mW; C5 55.0),
-  of which the clock network 7.4 mW (C4 4.0 mW): 2,123 SLVT tree buffers
-  6.3 mW and 597 pads 1.0 mW.
-- 117 long nets were left over the routing stage's bounds on its final
-  global route (C4: 35).
+- Slack after the ECO: setup at SS -16.9 ps at one endpoint
+  (`u_issue.session_s2_q[123]` to `u_compare.reason_q[2]/D`, a 25-level
+  SLVT path whose launch register is clocked 70 ps after its capture
+  register) and hold at FF -2.4 ps at one endpoint (`u_forward`
+  `prefix_s3_q[103]` to `prefix_s5_q[103]/D`, 65 ps of clock difference
+  between two gate copies of one region). The ECO's insertion step took
+  that hold miss to +7.5 ps in trial T10; the setup miss needs a sizing
+  step that the flow does not have.
+- `clk` skew: 109.3 ps at SS and 99.5 ps at FF (target at most 80; C6
+  160.3, C4 260.4). The gates and their copies arrive over 80.1 ps, since
+  the near regions already had the smallest feed buffer, and the registers
+  of one region spread by up to 61 ps below their copies and root, which
+  the tree does not balance (design review record, item RT-5).
+- Timing before the ECO: setup at SS -48.1 ps (aim about -20 ps; C6
+  -49.2) and hold at FF -2.4 ps at one endpoint (target: met; C6 -14.1).
+- After the ECO: SIGNOFF PASS and hold at FF of at least +5 ps without a
+  clock cell swapped for hold (C7: slack open, hold -2.4 ps, no clock cell
+  swapped for hold).
+- Release 1.2 is not made: no run at the head has passed sign-off.
+- 101 long nets were left over the routing stage's bounds on its final
+  global route in C7 (C4: 35).
 - Two mutants survive: a compare of the counter read select that ignores
   address bit 8, whose effect shows only after 2^16 or 2^24 counts, and
   an inverted bit of the refresh set pointer, which changes only the order
   of refreshes (Benitoite-SAV integration datasheet, section 9.2).
 
+Met in C7 against the targets of the clock tree work: `clk` latest
+register 368.9 ps at SS (at most 400; C6 524.7, C4 664.0), mean 308.9
+ps; hold cells 2,344 (at most 4,000; C6 3,996, C4 12,241); cells after
+the ECO 51,271 (at most 54,000; C6 54,128, C4 60,932); power on the bench
+workload 51.77 mW (below C4's 51.9 mW; C6 55.2), of which the clock
+network 4.19 mW and leakage 1.28 mW; port registers within 41.2 ps of
+the mean at SS (at most 55.6); clock-pin slew 21.8 ps at TT; IR drop
+1.44% on VDD and 1.17% on VSS; utilization 56.1%; every slew and
+capacitance limit.
+
 Closed: the RTL (frozen at commit 778e917), the testbench (locked), the
 models, the flow to GDS and views by make, the constraints of both modes,
 every check of sign-off and every own check in run C4 (release 1.1), the
-own clock and hold-cell reports, and the review of the new tree's plan
-(design review record, section 4). In C6 the hold cells met their target
-(3,996 of at most 4,000; C5 10,625, C4 12,241), most of the scan-input
-hold cells having gone with the chains stitched by clock leaf; the
-clocks check passed (port registers within 47.5 ps of the mean at SS,
-clock-pin slew 20.7 ps), IR drop was 1.61% on VDD and 1.35% on VSS, and
-all nine own checks passed. `make ci` passes.
+own clock and hold-cell reports, the review of the regional tree's plan
+(design review record, section 5) and, in C7, sign-off's logic checks
+(equivalence, RTL comparison, gate-level simulation, structure, crossings)
+on the netlist with the gate copies, DRC, LVS, clocks, power, IR drop
+and all nine own checks. `make ci` passes.
 
 ## Building
 
