@@ -18,7 +18,10 @@
 # database (trial T10) it put two delay cells on the data side of the two
 # endpoints under the target and took hold at FF from -2.4 to +7.5 ps on
 # its extraction, with a clean route (back-end run record, section 18.4).
-# Setup misses are not its part: C7's last one (-16.9 ps at SS) stays.
+# Setup endpoints under a few ps take larger drives on their worst path:
+# C7's last setup miss, -16.9 ps at SS on a path of SLVT cells, went to
+# +2.5 ps on the extraction with nine cells resized (trial T11b), and
+# sign-off's slack check then found no miss.
 
 source flow/settings.tcl
 source flow/backend_util.tcl
@@ -49,6 +52,12 @@ set signoff_corners {slow SS fast FF}
 # margin plus about three times the hold shortfall, the ratio of a delay
 # cell's delay at SS to that at FF.
 set hold_target    6
+# Setup slack in ps at SS that the sizing of setup paths aims at, on
+# estimates for the changed nets
+set setup_target   3
+# Walks along the worst path, which each walk's sizes may move to another
+# path through the endpoint
+set setup_passes   4
 set hold_aim       10
 set setup_margin   20
 set delay_ratio    3.0
@@ -289,8 +298,22 @@ proc pass_through {reason} {
   exit
 }
 
-if {[llength $hold_ends] == 0 && [dict size $slow_nets] == 0} {
-  pass_through "no hold endpoint under $hold_select ps at FF and no data net to repair"
+# Setup endpoints under the target at SS in the flow's constraints
+set setup_ends {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 \
+                -slack_max $setup_target -sort_by_slack] {
+  set end [get_property $path endpoint]
+  if {![get_property $end is_port]} {
+    lappend setup_ends [list [get_full_name $end] [get_property $path slack]]
+  }
+}
+puts $report "endpoints under $setup_target ps of setup at SS in the flow's constraints  [llength $setup_ends]"
+foreach entry [lrange $setup_ends 0 29] {
+  puts $report [format "  %-64s %6.1f ps" {*}$entry]
+}
+
+if {[llength $hold_ends] == 0 && [dict size $slow_nets] == 0 && [llength $setup_ends] == 0} {
+  pass_through "no hold endpoint under $hold_select ps at FF, no setup endpoint under $setup_target ps at SS and no data net to repair"
 }
 
 # ----------------------------------------------------------------------------
@@ -585,6 +608,86 @@ foreach entry $hold_ends {
                         $end $before [hold_slack $end] $aim $added $note]
 }
 
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+# The swap ECO leaves a setup path whose cells are all SLVT: C7 kept -16.9
+# ps at SS on u_pipeline.u_compare.reason_q[2]/D, a path of 25 SLVT cells
+# (back-end run record, section 18.5). Each endpoint under the target takes
+# larger drives of the same flavour on the combinational cells of its
+# worst path, from the endpoint back, one cell at a time: a size is kept
+# where the endpoint gains at least 0.5 ps and hold at FF through the cell
+# keeps the hold target, and the walk ends once the endpoint meets the
+# target. The worst path is found again for each of up to setup_passes
+# walks, while a walk gains. Clock cells and registers keep their size.
+set setup_lines {}
+foreach entry $setup_ends {
+  lassign $entry end before_end
+  set before [setup_slack $end]
+  set changed 0
+  for {set pass 1} {$pass <= $setup_passes && [setup_slack $end] < $setup_target} {incr pass} {
+  set pass_start [setup_slack $end]
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $end] -sort_by_slack] 0]
+  set cells {}
+  foreach point [lrange [get_property $path points] 1 end] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [dict exists $clock_cell_names [$inst getName]]} {
+      continue
+    }
+    lappend cells [list [get_cells -of_objects $pin] $inst $pin]
+  }
+  foreach cell_entry [lreverse $cells] {
+    if {[setup_slack $end] >= $setup_target} {
+      break
+    }
+    lassign $cell_entry cell inst out_pin
+    set original [[$inst getMaster] getName]
+    set kept $original
+    set best [setup_slack $end]
+    foreach name [larger_drives [$inst getMaster]] {
+      replace_cell $cell $name
+      estimate_around $cell
+      set slack [setup_slack $end]
+      set hold  [get_property $out_pin slack_min]
+      set hold  [expr {[string is double -strict $hold] ? $hold : 1e6}]
+      if {$slack > $best + 0.5 && $hold >= $hold_target} {
+        set best $slack
+        set kept $name
+      }
+    }
+    if {$kept ne [[$inst getMaster] getName]} {
+      replace_cell $cell $kept
+      estimate_around $cell
+    }
+    if {$kept ne $original} {
+      if {![dict exists $resized [$inst getName]]} {
+        dict set resized [$inst getName] $original
+      }
+      incr changed
+    }
+  }
+  if {[setup_slack $end] < $pass_start + 0.5} {
+    break
+  }
+  }
+  lappend setup_lines [format "%-64s setup %6.1f to %6.1f ps at SS (flow constraints, estimated), %d cell(s) resized" \
+                         $end $before [setup_slack $end] $changed]
+}
+
+puts $report "Setup endpoints"
+foreach line $setup_lines {
+  puts $report "  $line"
+}
 puts $report "Slow data nets"
 foreach line $net_lines {
   puts $report "  $line"
