@@ -619,6 +619,18 @@ tool's lines, the diagnosis and the fix.
      - 0
      - -
      - back-end run record, section 18.4
+   * - T11, T11b
+     - 778e917
+     - the ECO's insertion step with setup sizing on C7's swapped
+       database (trials; T11b as committed at b1d958f)
+     - 7
+     - +2.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - -
+     - back-end run record, section 18.4
 
 Area is the macro and cell area reported by synthesis for S1, the
 standard-cell area at global placement, before scan stitching, for the P
@@ -640,8 +652,8 @@ routed database, with its routing stage's cell area; its ECO'd database passed s
 sign-off run of those two checks (not recorded), like C4's. The K rows ran
 the clock tree stage alone (setup at SS after its repair, placement
 estimates). C5's, C6's and C7's first rows are their routing stages' extracted
-timing, their second the recorded sign-off run. T10's figures are its
-own report on its extraction (flow constraints). T7's, T8's and T9's setup
+timing, their second the recorded sign-off run. T10's and T11's figures are their
+own reports on their extraction (flow constraints); T11b's is its row. T7's, T8's and T9's setup
 figures are their clock tree stages' after repair, at SS on placement
 estimates. T4's hold figure is at FF on its global
 route after the hold recovery.

@@ -42,11 +42,14 @@ at the middle of the north edge, the clock tree stage repairs no hold,
 the scan chains are stitched again by clock leaf, the routing stage
 removes hold cells that its paths do not need, and the ECO swaps no clock
 cell for hold. After run C7 the ECO stage gained a second step
-(`flow/eco_insert.tcl`): delay cells and buffers for the hold, slew and
-capacitance misses that the threshold swaps leave, routed incrementally.
-That step ran on C7's database (trial T10) but not yet in a run of
-`make signoff` from an empty build folder, so the flow at the head has
-not been signed off; later commits change documents only.
+(`flow/eco_insert.tcl`, commits 78fa655 and b1d958f): delay cells for
+hold misses, larger drives on setup paths under +3 ps, and drivers or
+buffers for slow data nets, where the threshold swaps leave them, routed
+incrementally. On C7's database (trial T11b) it took setup at SS to
++2.5 ps and hold at FF to +7.5 ps, and sign-off's slack and electrical
+checks (`--only`) then found no miss. It has not yet run in `make
+signoff` from an empty build folder, so the flow at the head has not been
+signed off; later commits change documents only.
 
 Run C7, `make signoff` from an empty build folder at commit a49a289 (2 h
 59 min), gave **SIGNOFF FAIL sav (not signed off): 26 passed; failed:
@@ -106,9 +109,9 @@ unless said otherwise):
   SLVT path whose launch register is clocked 70 ps after its capture
   register) and hold at FF -2.4 ps at one endpoint (`u_forward`
   `prefix_s3_q[103]` to `prefix_s5_q[103]/D`, 65 ps of clock difference
-  between two gate copies of one region). The ECO's insertion step took
-  that hold miss to +7.5 ps in trial T10; the setup miss needs a sizing
-  step that the flow does not have.
+  between two gate copies of one region). The ECO's insertion step, not
+  in C7's flow, took both on C7's database (trial T11b: setup +2.5 ps,
+  hold +7.5 ps); a clean run at the head has to show it.
 - `clk` skew: 109.3 ps at SS and 99.5 ps at FF (target at most 80; C6
   160.3, C4 260.4). The gates and their copies arrive over 80.1 ps, since
   the near regions already had the smallest feed buffer, and the registers
