@@ -49,7 +49,7 @@ incrementally. On C7's database (trial T11b) it took setup at SS to
 +2.5 ps and hold at FF to +7.5 ps, and sign-off's slack and electrical
 checks (`--only`) then found no miss. It has not yet run in `make
 signoff` from an empty build folder, so the flow at the head has not been
-signed off; later commits change documents only.
+signed off; the commits after b1d958f change documents only.
 
 Run C7, `make signoff` from an empty build folder at commit a49a289 (2 h
 59 min), gave **SIGNOFF FAIL sav (not signed off): 26 passed; failed:
