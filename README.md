@@ -56,8 +56,8 @@ Run C7, `make signoff` from an empty build folder at commit a49a289 (2 h
 electrical; open: slack**. Electrical failed only because its pending row
 from C6 no longer had anything under it: every slew and capacitance item
 passed, and the row is gone. Slack is open with one endpoint each: setup
-at SS -16.9 ps and hold at FF -2.4 ps after the ECO (`signoff/pending`;
-back-end run record, section 18.2). All nine own checks passed. C7 is the
+at SS -16.9 ps and hold at FF -2.4 ps after the ECO
+(back-end run record, section 18.2). All nine own checks passed. C7 is the
 third attempt on the clock tree targets; the table of targets gives C4's
 figures, those of the signed release, which `make signoff` rebuilds from a
 checkout of commit 9717dc1, and C7's figures against the same targets are
@@ -98,20 +98,18 @@ was recorded (`runs/signoff.csv`; back-end run record, section 15).
 
 ## Open
 
-`signoff/pending` lists slack from run C7 at commit a49a289, and the
-targets of the clock tree work that three attempts (C5, C6, C7) missed,
-each with its best figure and cause (back-end run record, section 18; own
-clock report at SS on the database after the ECO, with the views' SPEF,
-unless said otherwise):
+`signoff/pending` lists the targets of the clock tree work that three
+attempts (C5, C6, C7) missed, each with its best figure and cause
+(back-end run record, section 18; own clock report at SS on the database
+after the ECO, with the views' SPEF, unless said otherwise). It no longer
+lists slack: C7's one setup and one hold miss after the ECO (setup at SS
+-16.9 ps from `u_issue.session_s2_q[123]` to `u_compare.reason_q[2]/D`,
+hold at FF -2.4 ps into `u_forward` `prefix_s5_q[103]/D`) are met on C7's
+database by the ECO's insertion step (trial T11b: setup +2.5 ps, hold
++7.5 ps), and a sign-off run of the head with a slack miss therefore
+fails rather than stays open. Until a clean run at the head passes, the
+head is not signed off:
 
-- Slack after the ECO: setup at SS -16.9 ps at one endpoint
-  (`u_issue.session_s2_q[123]` to `u_compare.reason_q[2]/D`, a 25-level
-  SLVT path whose launch register is clocked 70 ps after its capture
-  register) and hold at FF -2.4 ps at one endpoint (`u_forward`
-  `prefix_s3_q[103]` to `prefix_s5_q[103]/D`, 65 ps of clock difference
-  between two gate copies of one region). The ECO's insertion step, not
-  in C7's flow, took both on C7's database (trial T11b: setup +2.5 ps,
-  hold +7.5 ps); a clean run at the head has to show it.
 - `clk` skew: 109.3 ps at SS and 99.5 ps at FF (target at most 80; C6
   160.3, C4 260.4). The gates and their copies arrive over 80.1 ps, since
   the near regions already had the smallest feed buffer, and the registers
