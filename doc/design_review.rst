@@ -736,3 +736,28 @@ Run C7 (``make signoff`` at commit a49a289; back-end run record, section
 - RT-11: 51.77 mW on the bench workload (below 51.9 mW), the clock network
   4.19 mW (C6 7.4 mW), leakage 1.28 mW. Covered and met; no budget for the
   clock network was stated.
+
+Run C8 (``make signoff`` at commit 90fa27a, release 1.2; back-end run
+record, section 19) built the same clock tree database as C7, byte for
+byte, and ran every cover again with the ECO's insertion step:
+
+- RT-1: latest ``clk`` register 368.7 ps at SS. Covered and met.
+- RT-2: gates and copies over 80.1 ps; skew 109.2 ps at SS. Open.
+- RT-4: port registers within 41.1, 39.2 and 39.4 ps of the mean at SS,
+  TT and FF. Covered and met.
+- RT-5: 2,344 hold cells from the routing stage (1,079 from clock
+  difference, median 57.0 ps) and 2 from the ECO; hold at FF -2.4 ps
+  before the ECO and +7.6 ps after it, with no clock cell swapped. The
+  miss that RT-5 predicted is met by delay cells, not removed at its
+  cause: the case's fix was not taken, and the skew stays open.
+- RT-6: every slew and capacitance item passed (worst 273.0 ps at SS);
+  clock-pin slew 21.8 ps at TT. Covered and met.
+- RT-7: gate-level simulation passed; the macro clock pins at 287.8 to
+  315.4 ps; no hold miss at the macro inputs. Covered and met.
+- RT-8: no enable pin among sign-off's timing misses (there are none).
+  Covered and met.
+- RT-9 and RT-10: equivalence, RTL comparison, structure, crossings,
+  gate-level simulation and the own scan shift simulation passed.
+  Covered and met.
+- RT-11: 51.77 mW on the bench workload, clock network 4.19 mW, leakage
+  1.28 mW. Covered and met.

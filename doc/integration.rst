@@ -20,17 +20,20 @@ and the register map are given in the Benitoite-SAV interface and register
 map, which is the reference for the chip's verification. This datasheet gives
 what the chip needs to place, connect, time, test and power the instances.
 
-Measured figures come from run C4, which ran ``make signoff`` from an empty
-build folder at the release 1.1 commit: the routed database after its
-threshold-swap ECO, the views written from it, and the sign-off run on it.
-That sign-off ended SIGNOFF PASS (section 9.3). Figures that rest on the
-typical-only macro models or on the abstract are marked as estimates.
+Measured figures come from run C8, which ran ``make signoff`` from an empty
+build folder at the release 1.2 commit: the routed database after its ECO
+(threshold swaps, then inserted and resized cells), the views written from it,
+and the sign-off run on it. That sign-off ended SIGNOFF PASS (section 9.3).
+Figures that rest on the typical-only macro models or on the abstract are
+marked as estimates.
 
-This datasheet describes release 1.1 (commit 9717dc1). Work after it, not
-released, rebuilds the ``clk`` tree and moves the ``clk`` port to the middle
-of the north edge (x = 130.476 um in run C5); the clock port position of
-section 3.2 and the insertion delays of section 4.1 hold for release 1.1
-only.
+This datasheet describes release 1.2 (commit 90fa27a). Against release 1.1
+the ``clk`` tree is regional, and its mean insertion delay at SS is 287.7 ps
+in run C8 against 484.6 ps in run C4 (section 4.1). That of ``ring_clk`` is
+235.5 ps against 132.7 ps. The ``clk`` port stands at the middle of the north
+edge (section 3.2), and the scan chains are stitched again by clock leaf
+(section 7). The outline, the other pins, the power grid, the budgets and the
+modes are those of release 1.1.
 
 2. Hand-off views
 =================
@@ -40,26 +43,26 @@ only.
 
 ``make views`` writes the following files into ``build/sav/views`` from the
 signed database, which is the ECO stage's ``eco_final`` (or ``final`` with
-``SIGNED_STEM=final``). The sizes are those of run C4.
+``SIGNED_STEM=final``). The sizes are those of run C8.
 
 +--------------------+----------------------------------------------------+--------------+------------+
 | File               | Contents                                           | Modes        | Size       |
 +====================+====================================================+==============+============+
-| ``sav.gds``        | Layout on M1 to M7. The fakeram macros are black   | All          | 96.4 MB    |
+| ``sav.gds``        | Layout on M1 to M7. The fakeram macros are black   | All          | 90.1 MB    |
 |                    | boxes, because the kit's macros have no layout     |              |            |
 +--------------------+----------------------------------------------------+--------------+------------+
-| ``sav.lef``        | Abstract: outline, signal pins, VDD and VSS pins   | All          | 1.4 MB     |
+| ``sav.lef``        | Abstract: outline, signal pins, VDD and VSS pins   | All          | 1.2 MB     |
 |                    | on the M7 straps, M1 to M5 closed over the whole   |              |            |
 |                    | outline, M6 and M7 as drawn                        |              |            |
 +--------------------+----------------------------------------------------+--------------+------------+
-| ``sav.v``          | Netlist of the signed database, without fill,      | All          | 8.0 MB     |
+| ``sav.v``          | Netlist of the signed database, without fill,      | All          | 7.0 MB     |
 |                    | decap and tap cells                                |              |            |
 +--------------------+----------------------------------------------------+--------------+------------+
 | ``sav_slow.lib``   | Timing model of each corner, written from the      | ``func``     | 1.3 MB     |
 | ``sav_typ.lib``    | functional constraints without driving cells       | only         | each       |
 | ``sav_fast.lib``   |                                                    |              |            |
 +--------------------+----------------------------------------------------+--------------+------------+
-| ``sav_slow.spef``  | Parasitics of every net at each corner             | All          | 122.2 MB   |
+| ``sav_slow.spef``  | Parasitics of every net at each corner             | All          | 113.5 MB   |
 | ``sav_typ.spef``   |                                                    |              | each       |
 | ``sav_fast.spef``  |                                                    |              |            |
 +--------------------+----------------------------------------------------+--------------+------------+
@@ -108,7 +111,7 @@ temperature are those of the kit's standard-cell Liberty.
 
 The targets hold at SS. Sign-off times both modes at SS, TT and FF with 5%
 on-chip variation on cells and nets and 10% on the macros, which have a
-typical view only. The kit has one RC set, and in run C4 the three SPEF files
+typical view only. The kit has one RC set, and in run C8 the three SPEF files
 differ only in their date line.
 
 2.3 Make targets
@@ -122,7 +125,8 @@ The views are built by the following targets of the repository's Makefile.
 | ``make setup``           | Seven-metal technology set-up in ``build/platform``    |
 +--------------------------+--------------------------------------------------------+
 | ``make eco``             | Every stage to the routed and finished database, the   |
-|                          | threshold-swap ECO and its GDS                         |
+|                          | ECO (threshold swaps, then delay cells, resized cells  |
+|                          | and buffers in an incremental route) and its GDS       |
 +--------------------------+--------------------------------------------------------+
 | ``make views``           | The signed database, then the views of section 2.1     |
 +--------------------------+--------------------------------------------------------+
@@ -141,7 +145,7 @@ The views are built by the following targets of the repository's Makefile.
 3.1 Outline
 -----------
 
-The following table gives the outline of run C4. Coordinates are in the
+The following table gives the outline of run C8. Coordinates are in the
 block's own frame, with the origin at the south-west corner of the die.
 
 +--------------+----------------------------------------------------------------+
@@ -156,7 +160,7 @@ block's own frame, with the origin at the south-west corner of the die.
 +--------------+----------------------------------------------------------------+
 | Logic band   | From the halo, y = 88.160 um, to the north edge of the core    |
 +--------------+----------------------------------------------------------------+
-| Cells        | 60,932 placed, 6 macros, 58.7% core utilization routed         |
+| Cells        | 51,273 placed, 6 macros, 56.1% core utilization routed         |
 +--------------+----------------------------------------------------------------+
 
 The figures of this datasheet are for an instance placed in the abstract's own
@@ -168,7 +172,7 @@ abstract states no SYMMETRY.
 
 Pins on the west and east edges are on M4, and pins on the north and south
 edges on M5. Each pin is a 0.024 x 0.084 um shape at the outline. The
-following table gives the pins of each edge in run C4, with the span that
+following table gives the pins of each edge in run C8, with the span that
 they take along the edge.
 
 +--------+------------------------------+-------+-------+----------------------+-------------+
@@ -202,7 +206,7 @@ listed below.
 +----------------+--------+----------------+
 | Port           | Edge   | Position (um)  |
 +================+========+================+
-| ``clk``        | North  | x = 235.884    |
+| ``clk``        | North  | x = 130.476    |
 +----------------+--------+----------------+
 | ``rst_n``      | North  | x = 118.860    |
 +----------------+--------+----------------+
@@ -226,7 +230,7 @@ pins. The bus runs between them on M6, the only horizontal layer over the
 macros. Both stages are timed against ``clk`` at 555 ps on each side (section
 4.2). They have no reset, so the bus keeps flowing through both resets of the
 block. The testbench measured exactly 2 cycles in all twelve of its runs (run
-C4).
+C8).
 
 The 1,088 stage flops are scan flops on the ``clk`` chains. While ``scan_en``
 is 1 they shift chain data, and ``pt_out`` then carries no egress data.
@@ -240,7 +244,7 @@ route over an instance on M6 and M7 in the tracks that the block leaves free.
 The egress bus itself crosses through its pins and stages. The block's VDD and
 VSS pins are its M7 straps, which run the full height of the core, from y =
 2.151 to 150.939 um. The following table gives the supply straps above the
-rails in run C4.
+rails in run C8, which are those of release 1.1.
 
 +-------+------------+--------+---------------+------------+--------------+
 | Layer | Direction  | Width  | Pitch for     | Straps,    | Tracks under |
@@ -256,21 +260,25 @@ rails in run C4.
 
 A VDD and a VSS strap alternate on each layer, half a pitch apart. A strap of
 0.544 um with its spacing blocks 0.720 um, or 12 tracks of 0.064 um. The
-tracks between the straps carry the block's own wiring, 135.0 mm on M6 and
-34.5 mm on M7 in run C4, with the egress bus on M6 over the macro band. The
+tracks between the straps carry the block's own wiring, 136.6 mm on M6 and
+31.1 mm on M7 in run C8, with the egress bus on M6 over the macro band. The
 following table gives the tracks that stay free for the chip. It is an
-estimate, counted on the drawn shapes of run C4 with one wire spacing of
-clearance, and the abstract's closing of narrow gaps can take more.
+estimate, counted on the M6 and M7 shapes of run C8's GDS, in which a track is
+taken as blocked wherever a wire of the layer's width on it would come within
+one wire spacing of a drawn shape (``scripts/probe_free_tracks.py``). The
+abstract's closing of narrow gaps can take more. Release 1.1's datasheet gave 380 and
+1,285 free tracks by a counting rule that it did not record, so the two counts
+are not comparable.
 
 +-------+--------------------------+--------------------------------+------------+
 | Layer | Tracks                   | Free over the whole block      | Free track |
 |       |                          |                                | length     |
 +=======+==========================+================================+============+
-| M6    | 2,392 across the height  | 380, of which 325 lie over the | 59%        |
-|       |                          | logic band and 55 over the     |            |
+| M6    | 2,392 across the height  | 310, of which 261 lie over the | 56%        |
+|       |                          | logic band and 49 over the     |            |
 |       |                          | macro band                     |            |
 +-------+--------------------------+--------------------------------+------------+
-| M7    | 3,828 across the width   | 1,285                          | 58%        |
+| M7    | 3,828 across the width   | 1,259                          | 56%        |
 +-------+--------------------------+--------------------------------+------------+
 
 A chip route across an instance therefore runs east to west on M6 over the
@@ -294,23 +302,23 @@ port register to lie within 5% of the clock's period of the mean (55.6 ps for
 ``clk``, 500 ps for ``ring_clk``).
 
 The following table gives the mean arrival, from the clock pin, and the
-largest distance of a port register from it in run C4, mode ``func``.
+largest distance of a port register from it in run C8, mode ``func``.
 
 +--------------+--------+-------------------+----------------------+
 | Clock        | Corner | Mean arrival (ps) | Port registers from  |
 |              |        |                   | the mean (ps)        |
 +==============+========+===================+======================+
-| ``clk``      | SS     | 484.6             | 39.7                 |
+| ``clk``      | SS     | 287.7             | 41.1                 |
 +--------------+--------+-------------------+----------------------+
-| ``clk``      | TT     | 360.7             | 37.7                 |
+| ``clk``      | TT     | 223.1             | 39.2                 |
 +--------------+--------+-------------------+----------------------+
-| ``clk``      | FF     | 291.3             | 37.9                 |
+| ``clk``      | FF     | 188.9             | 39.4                 |
 +--------------+--------+-------------------+----------------------+
-| ``ring_clk`` | SS     | 132.7             | 3.9                  |
+| ``ring_clk`` | SS     | 235.5             | 10.6                 |
 +--------------+--------+-------------------+----------------------+
-| ``ring_clk`` | TT     | 94.0              | 3.8                  |
+| ``ring_clk`` | TT     | 173.5             | 11.8                 |
 +--------------+--------+-------------------+----------------------+
-| ``ring_clk`` | FF     | 72.9              | 3.8                  |
+| ``ring_clk`` | FF     | 139.6             | 12.3                 |
 +--------------+--------+-------------------+----------------------+
 
 The chip's clock tree must therefore treat an instance's ``clk`` pin as a sink
@@ -359,29 +367,30 @@ credit turnaround that the parser must keep is given in section 5.3.
 -------------------------
 
 The budgets hold for a ``BUFx4_ASAP7_75t_R`` driving every input, the clocks
-included, and a load of 10 fF on every output. Sign-off of run C4 met every
+included, and a load of 10 fF on every output. Sign-off of run C8 met every
 path in both modes at every corner, as the following table gives.
 
 +------------------------------+----------+----------+----------+
 | Check                        | SS (ps)  | TT (ps)  | FF (ps)  |
 +==============================+==========+==========+==========+
-| Setup, ``func``              | +5.3     | +178.0   | +267.9   |
+| Setup, ``func``              | +2.3     | +217.3   | +300.5   |
 +------------------------------+----------+----------+----------+
-| Hold, ``func`` and ``shift`` | +29.8    | +16.4    | +6.3     |
+| Hold, ``func`` and ``shift`` | +35.9    | +21.6    | +7.6     |
 +------------------------------+----------+----------+----------+
-| Setup, ``shift``             | +644.2   | +755.9   | +817.3   |
+| Setup, ``shift``             | +623.9   | +742.2   | +808.4   |
 +------------------------------+----------+----------+----------+
-| Removal, ``shift``           | +78.2    | +44.1    | +27.6    |
+| Removal, ``shift``           | +90.8    | +57.4    | +38.3    |
 +------------------------------+----------+----------+----------+
 
 Paths that start or end at a macro are timed on the macros' typical view with
 a 10% derate, so their slack is an estimate. The worst setup path in mode
-``func`` is internal at SS, from the forwarding stage's policer window
-register into the policer's rate register. At TT and FF it starts at
-``upd_data`` and ends at the update port's input register, so among the
-interfaces the update budget of section 4.2 has the least margin. The worst
-hold path at FF is internal, from the ingress port register into an ingress
-queue entry.
+``func`` is internal at SS, from the issue stage's session register into
+the compare stage's reason register. At TT it runs from a policer macro's
+read data into the policer's rate register, and at FF it starts at
+``upd_data`` and ends at the update port's input register, so at FF the
+update budget of section 4.2 has the least margin of all paths. The worst
+hold path at FF is internal, from the issue stage's session register into
+the forwarding stage's S3 session register.
 
 5. Clocks and resets
 ====================
@@ -404,7 +413,7 @@ Register accesses cross between the clocks through a four-phase handshake with
 two-stage synchronizers inside the block, so the chip needs no relation
 between the two clocks. The crossing needs ``clk`` to be at least as fast as
 ``ring_clk``, which holds in both modes. The clock-pin slew inside the block
-was 33.9 ps at TT in run C4 (limit 60 ps).
+was 21.8 ps at TT in run C8 (limit 60 ps).
 
 5.2 Resets
 ----------
@@ -461,7 +470,7 @@ descriptors issue again.
 
 Forwarding samples every verdict at most 12 cycles after the edge that sampled
 its descriptor, and the verdict has no back-pressure. The testbench measured
-12 cycles at most over its twelve runs (run C4). The sender's turnaround,
+12 cycles at most over its twelve runs (run C8). The sender's turnaround,
 from a cycle with ``desc_credit`` high to the cycle in which it drives the
 descriptor that spends the credit, must be at most 3 cycles for the full 450
 Mpps and at most 5 cycles to carry 297.6 Mpps of minimum-size packets at 200G.
@@ -505,8 +514,10 @@ table gives.
 
 In mode ``shift`` every flop but the four reset synchronizer flops is on one
 of 32 chains from ``scan_in[i]`` to ``scan_out[i]``, each in one clock domain.
-The following table gives the chains of run C4, as the scan shift simulation
-on its final netlist found them.
+The chains are stitched by location after placement and again by clock leaf
+after the clock tree is built, so the order of the flops along each chain must
+be taken from ``sav.v``. The following table gives the chains of run C8, as
+the scan shift simulation on its final netlist found them.
 
 +--------------------+--------------+------------------------+----------+
 | Chains             | Clock        | Flops per chain        | Flops    |
@@ -523,10 +534,12 @@ on its final netlist found them.
 The longest chain loads in 329 x 10 ns = 3.29 us at 100 MHz. The scan flops
 (``SDFH``) have only an inverting output, so each stage inverts, and the
 pattern generator must follow the inversions along each chain. The 36 clock
-gates take their test enable from ``scan_en``, so every gated register shifts.
-Each ``scan_out`` bit passes an AND gate with ``test_mode``, so every bit is 0
-in functional operation. The tester drives ``scan_in`` and samples
-``scan_out`` at 4,000 ps from the reference edge of the chain's clock.
+gates of the RTL and their 79 copies in the layout (``<gate>_r<region>``, on
+the original's enable nets) take their test enable from ``scan_en``, so every
+gated register shifts. Each ``scan_out`` bit passes an AND gate with
+``test_mode``, so every bit is 0 in functional operation. The tester drives
+``scan_in`` and samples ``scan_out`` at 4,000 ps from the reference edge of
+the chain's clock.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so the
 block times no change on them. Only the two modes are constrained, and a
@@ -552,31 +565,32 @@ under the footprint of each bump that overlaps the core, with the footprint
 taken as a 16 um square. Until the package fixes the lattice, a VSS bump is
 centred 9 um east and 9 um south of the core's south-east corner, at (251.838,
 -6.840) um, which is the offset at which the hand model of the grid finds the
-largest drop. This puts 12 VDD and 12 VSS bumps over the core of run C4,
+largest drop. This puts 12 VDD and 12 VSS bumps over the core of run C8,
 with 144 VDD and 135 VSS feed points. A smaller footprint or another offset is
 covered by the hand model only.
 
 8.2 Drop and power
 ------------------
 
-The following table gives the static drop of run C4 at SS (0.63 V), with
+The following table gives the static drop of run C8 at SS (0.63 V), with
 ideal supplies at the feed points, against the limit of 2.5% on each rail. The
 drops of the chip's grid and package add to these, so the last column is what
-is left to the chip on the same limit. The worst VDD point lies near (219.6,
-21.9) um, in the south-east of the macro band, and the worst VSS point near
-(3.5, 8.1) um, in the first egress bus stage at the south-west corner of the
-core.
+is left to the chip on the same limit. The worst VDD point lies near (231.4,
+49.4) um, at a clock buffer in the east egress bus column of the macro band,
+and the worst VSS point near (3.5, 8.1) um, in the first egress bus stage at
+the south-west corner of the core.
 
 +-------+------------+-----------+---------------------+------------------+
 | Rail  | Drop (mV)  | Drop (%)  | Share of the limit  | Left to the chip |
 +=======+============+===========+=====================+==================+
-| VDD   | 9.19       | 1.46      | 58%                 | 1.04% (6.56 mV)  |
+| VDD   | 9.10       | 1.44      | 58%                 | 1.06% (6.65 mV)  |
 +-------+------------+-----------+---------------------+------------------+
-| VSS   | 7.65       | 1.21      | 49%                 | 1.29% (8.10 mV)  |
+| VSS   | 7.40       | 1.17      | 47%                 | 1.33% (8.35 mV)  |
 +-------+------------+-----------+---------------------+------------------+
 
-The power of one instance on the testbench's sustained workload is 51.9 mW at
-SS (run C4), or 82.4 mA on each rail, and 415 mW for the eight instances.
+The power of one instance on the testbench's sustained workload is 51.8 mW at
+SS (run C8), or 82.2 mA on each rail, and 414 mW for the eight instances. Of
+the 51.8 mW the clock network takes 4.2 mW and leakage 1.3 mW.
 The power and the drop are estimates, because the macros' power is only what
 their typical Liberty and the counts of 4 mW for each 256x256 macro and 2.5 mW
 for each 256x128 macro state, and because the activity comes from a simulation
@@ -601,7 +615,7 @@ plans.
 9.2 Surviving mutants
 ---------------------
 
-The sign-off of run C4 caught 29 of 30 mutants and 19 of 20 control mutants.
+The sign-off of run C8 caught 29 of 30 mutants and 19 of 20 control mutants.
 The testbench covers all 522 lines of the RTL and 210 of its 213 branches
 (98.6%). The two surviving mutants cannot be seen in the testbench's runs, for
 the reasons in the following table.
@@ -627,14 +641,30 @@ the reasons in the following table.
 9.3 Sign-off
 ------------
 
-The sign-off of run C4 gave SIGNOFF PASS: 28 checks passed, and six had
+The sign-off of run C8 gave SIGNOFF PASS: 28 checks passed, and six had
 nothing to judge (frozen, antenna, rebuilt, levels, faults, and record, which
-wrote the run's figures). ``signoff/pending`` is empty. The project's own
-checks of ``make signoff`` all passed on the same database. Run C4 was one
-``make signoff`` from an empty build folder, so every stage, the ECO and the
-views come from that command.
+wrote the run's figures). ``signoff/pending`` names no sign-off check. Its
+rows are targets that the project set itself for the ``clk`` tree, which
+sign-off does not judge. All nine of the project's own checks of ``make
+signoff`` passed on the same database. Run C8 was one ``make signoff`` from
+an empty build folder, so every stage, the ECO and the views come from that
+command.
 
-The routed database missed setup at SS by 65.4 ps and hold at FF by 1.5 ps
-before the ECO. The ECO swaps threshold flavours only, with the same wires:
-205 cells, among them ten clock cells whose swaps met hold at FF by moving
-clock latency. The views are written from the database after the ECO.
+The release run, ``signoff run signoff/sav.toml --release`` on the same build
+into a separate folder, gave the following result.
+
+SIGNOFF PASS sav: 29 passed; frozen, antenna, rebuilt, levels and faults had
+nothing to judge, and the record check passed against the figures that the
+recorded run wrote (20 of 20 items).
+
+The routed database missed setup at SS by 49.2 ps and hold at FF by 2.4 ps
+before the ECO, with the flow's constraints on the routing stage's
+parasitics. The ECO first swaps threshold flavours with the same wires: 174
+cells, of which 145 are on setup paths, one is on a hold path and 28 are clock
+buffers on the branches of late port registers. No clock cell is swapped for
+hold. The swaps left one setup endpoint at SS (-17.3 ps) and one hold endpoint
+at FF (-2.4 ps). The ECO's insertion step then resized nine cells on that
+setup path, added two delay cells on hold paths and routed 32 nets again,
+with no router marker. On its extraction setup at SS was +2.3 ps and hold at
+FF +7.6 ps, and the database holds 51,273 cells. The views are written from
+the database after the ECO.

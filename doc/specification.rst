@@ -543,7 +543,9 @@ by a maximum delay of one core period, 1.111 ns, with no hold check.
 ---------------
 
 Register groups that load on an enable are clocked through ``sav_clock_gate``,
-an ``ICGx1_ASAP7_75t_R`` whose test enable is ``scan_en``. The gated groups
+an ``ICGx1_ASAP7_75t_R`` in the RTL whose test enable is ``scan_en``; the
+clock tree stage sizes each gate to ``ICGx5`` SLVT, like its copies
+(section 8.3). The gated groups
 are the input queue entries, the issue fields, the S3 to S6 stage registers,
 the window entries, the eviction buffer, the held update and the rate
 profiles. While ``scan_en`` is high every gate is open, so every gated
@@ -1174,40 +1176,41 @@ estimate.
 
 At ``WINDOW_DEPTH`` = 7, synthesis gives 42,954 cells: 10,342 flops, 36
 clock gates, 28,535 logic cells and 4,009 buffers, which the floorplan
-stage removes. The routed block of run C4 (back-end run record, section
-15) holds 60,932 cells, 41.9% more than synthesis, not the 20% assumed
-above. The following table gives the cells that each stage adds, read from
-the routed database by the flow's cell-origin report.
+stage removes. The routed block of release 1.2, run C8 (back-end run
+record, section 19), holds 51,273 cells, 19.4% more than synthesis, close
+to the 20% assumed above; release 1.1 (run C4) held 60,932. The following
+table gives the cells that each stage adds, read from C8's signed
+database by the flow's cell-origin report.
 
 +-------------------------------------------+---------+-----------+
 | Origin                                    | Cells   | Area um2  |
 +===========================================+=========+===========+
-| Synthesis: logic, flops and clock gates   | 38,913  | 6,772.2   |
+| Synthesis: logic, flops and clock gates   | 38,913  | 6,776.8   |
 +-------------------------------------------+---------+-----------+
 | Scan-out gates                            | 64      | 5.6       |
 +-------------------------------------------+---------+-----------+
-| Placement repair: port, slew and setup    | 5,995   | 960.7     |
+| Placement repair: port, slew and setup    | 5,934   | 959.5     |
 | buffers                                   |         |           |
 +-------------------------------------------+---------+-----------+
-| Clock tree                                | 1,852   | 432.1     |
+| Clock tree: buffers and gate copies       | 1,827   | 460.9     |
 +-------------------------------------------+---------+-----------+
-| Hold delay cells (clock tree and routing  | 12,241  | 1,237.8   |
-| stages)                                   |         |           |
+| Repair in the clock tree stage            | 133     | 27.3      |
 +-------------------------------------------+---------+-----------+
-| Other repair in the clock tree and        | 1,356   | 191.4     |
-| routing stages                            |         |           |
+| Hold delay cells (routing stage, ECO)     | 2,346   | 237.1     |
 +-------------------------------------------+---------+-----------+
-| Long-net buffers                          | 511     | 59.6      |
+| Other repair in the routing stage         | 1,439   | 199.1     |
 +-------------------------------------------+---------+-----------+
-| Total                                     | 60,932  | 9,659.4   |
+| Long-net buffers                          | 617     | 72.1      |
++-------------------------------------------+---------+-----------+
+| Total                                     | 51,273  | 8,738.7   |
 +-------------------------------------------+---------+-----------+
 
-Hold delay cells make up most of the difference: the 10,338 scan flops
-give as many short scan-input paths, and the SRAMs' clock pins and the
-port registers' early and late clocks add hold work on functional paths.
-The outline was fixed from the synthesized area (section 9), so the larger
-count raises the routed utilization to 58.7% from the 48% of the
-floorplan. The window depth stays at 7.
+The regional clock tree of section 8.3 took the hold cells from 12,241 in
+release 1.1 to 2,346: the registers now lie within 109.2 ps of each other
+at SS (260.4 ps in release 1.1), so fewer paths need delay for hold. The
+outline was fixed from the synthesized area (section 9); the routed
+utilization is 56.1% against the 48% of the floorplan. The window depth
+stays at 7.
 
 13. RTL freeze
 ==============

@@ -631,6 +631,29 @@ tool's lines, the diagnosis and the fix.
      - 0
      - -
      - back-end run record, section 18.4
+   * - C8
+     - 778e917
+     - make signoff at 90fa27a, empty build folder (routed database)
+     - 7
+     - -49.2
+     - -313
+     - -2.4
+     - 0
+     - 0
+     - -
+     - back-end run record, section 19.1
+   * - C8
+     - 778e917
+     - make signoff at 90fa27a, empty build folder (after the ECO,
+       sign-off: PASS, recorded; release 1.2)
+     - 7
+     - +2.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 8,739
+     - back-end run record, section 19.1
 
 Area is the macro and cell area reported by synthesis for S1, the
 standard-cell area at global placement, before scan stitching, for the P
@@ -651,7 +674,7 @@ recorded run of ``make signoff``. X5's row is sign-off's slack on its
 routed database, with its routing stage's cell area; its ECO'd database passed slack and electrical in a
 sign-off run of those two checks (not recorded), like C4's. The K rows ran
 the clock tree stage alone (setup at SS after its repair, placement
-estimates). C5's, C6's and C7's first rows are their routing stages' extracted
+estimates). C5's, C6's, C7's and C8's first rows are their routing stages' extracted
 timing, their second the recorded sign-off run. T10's and T11's figures are their
 own reports on their extraction (flow constraints); T11b's is its row. T7's, T8's and T9's setup
 figures are their clock tree stages' after repair, at SS on placement
