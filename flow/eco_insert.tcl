@@ -25,6 +25,7 @@
 
 source flow/settings.tcl
 source flow/backend_util.tcl
+source flow/route_judge.tcl
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -52,9 +53,14 @@ set signoff_corners {slow SS fast FF}
 # margin plus about three times the hold shortfall, the ratio of a delay
 # cell's delay at SS to that at FF.
 set hold_target    6
-# Setup slack in ps at SS that the sizing of setup paths aims at, on
-# estimates for the changed nets
+# Setup slack in ps at SS under which an endpoint's worst path is sized,
+# and the slack that the sizing aims at on estimates for the changed nets.
+# The aim leaves room for the rerouted wires: the extracted slack of the
+# sized endpoint came out 6.7 ps under its estimate in run C8 (+9.0 to
+# +2.3 ps) and 17.6 ps under it on run C10's kept database (+7.0 to
+# -10.6 ps; run C10's record, section 2.3).
 set setup_target   3
+set setup_aim      20
 # Walks along the worst path, which each walk's sizes may move to another
 # path through the endpoint
 set setup_passes   4
@@ -618,15 +624,15 @@ foreach entry $hold_ends {
 # larger drives of the same flavour on the combinational cells of its
 # worst path, from the endpoint back, one cell at a time: a size is kept
 # where the endpoint gains at least 0.5 ps and hold at FF through the cell
-# keeps the hold target, and the walk ends once the endpoint meets the
-# target. The worst path is found again for each of up to setup_passes
+# keeps the hold target, and the walk ends once the endpoint reaches the
+# aim. The worst path is found again for each of up to setup_passes
 # walks, while a walk gains. Clock cells and registers keep their size.
 set setup_lines {}
 foreach entry $setup_ends {
   lassign $entry end before_end
   set before [setup_slack $end]
   set changed 0
-  for {set pass 1} {$pass <= $setup_passes && [setup_slack $end] < $setup_target} {incr pass} {
+  for {set pass 1} {$pass <= $setup_passes && [setup_slack $end] < $setup_aim} {incr pass} {
   set pass_start [setup_slack $end]
   set path [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $end] -sort_by_slack] 0]
   set cells {}
@@ -647,7 +653,7 @@ foreach entry $setup_ends {
     lappend cells [list [get_cells -of_objects $pin] $inst $pin]
   }
   foreach cell_entry [lreverse $cells] {
-    if {[setup_slack $end] >= $setup_target} {
+    if {[setup_slack $end] >= $setup_aim} {
       break
     }
     lassign $cell_entry cell inst out_pin
@@ -858,11 +864,35 @@ set route_start   [clock seconds]
 set access_nets   {}
 set marker_nets   0
 set marker_counts {}
+
+# Markers of the route and the data nets that they name. Once a route has
+# stopped on DRT-1231, the session's count is stale (flow/route_judge.tcl):
+# the written database is then checked in a session of its own, and only
+# the markers that the input's check does not have count.
+set judged_fresh  0
+set input_check   $build_dir/reports/eco_insert_input_check.rpt
+set insert_check  $build_dir/reports/eco_insert_check.rpt
+proc judge_route {} {
+  global build_dir judged_fresh input_db input_check insert_check route_threads tries
+  if {$tries > 1 && !$judged_fresh} {
+    set judged_fresh 1
+    fresh_route_check $input_db $input_check $route_threads
+  }
+  if {$judged_fresh} {
+    set check_db $build_dir/eco_insert_check.odb
+    write_db $check_db
+    fresh_route_check $check_db $insert_check $route_threads
+    file delete -force $check_db
+    return [new_markers $input_check $insert_check]
+  }
+  set report_path $build_dir/reports/eco_insert_drc.rpt
+  return [list [route_violations $report_path] [marker_data_nets $report_path]]
+}
+
 set tries [route_with_access_retries]
-set violations [route_violations $build_dir/reports/eco_insert_drc.rpt]
+lassign [judge_route] violations nets
 lappend marker_counts $violations
 for {set round 1} {$round <= $marker_rounds && $violations > 0} {incr round} {
-  set nets [marker_data_nets $build_dir/reports/eco_insert_drc.rpt]
   if {[llength $nets] == 0} {
     break
   }
@@ -874,7 +904,7 @@ for {set round 1} {$round <= $marker_rounds && $violations > 0} {incr round} {
   }
   incr marker_nets [llength $nets]
   incr tries [route_with_access_retries]
-  set violations [route_violations $build_dir/reports/eco_insert_drc.rpt]
+  lassign [judge_route] violations nets
   lappend marker_counts $violations
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
@@ -888,10 +918,10 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts $report "detailed routing runs   $tries, $route_seconds s; markers after each route [join $marker_counts {, }]"
+puts $report "detailed routing runs   $tries, $route_seconds s; markers after each route [join $marker_counts {, }][expr {$judged_fresh ? " (new against the input, by the router's check in a session of its own, after a stop on DRT-1231)" : ""}]"
 if {$violations > 0 || $unrouted > 0} {
   write_db $failed_db
-  utl::warn FLW 82 "The insertion's route left $violations DRC violations and $unrouted unrouted nets; see $build_dir/reports/eco_insert_drc.rpt, database kept as $failed_db."
+  utl::warn FLW 82 "The insertion's route left $violations DRC violations and $unrouted unrouted nets; see [expr {$judged_fresh ? $insert_check : "$build_dir/reports/eco_insert_drc.rpt"}], database kept as $failed_db."
   pass_through [format "the route left %d markers and %d unrouted nets after %d run(s) and %d s, database kept as %s" \
                   $violations $unrouted $tries $route_seconds $failed_db]
 }

@@ -24,6 +24,7 @@
 source flow/settings.tcl
 source flow/backend_util.tcl
 source flow/eco_unpoliced_util.tcl
+source flow/route_judge.tcl
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -94,6 +95,9 @@ set hold_per_end  2
 
 set place_sweeps  8
 set route_runs    5
+# Rounds that route the data nets of new markers again, after a route that
+# stopped on DRT-1231 (flow/route_judge.tcl)
+set check_rounds  3
 
 file mkdir $build_dir/reports
 
@@ -474,6 +478,45 @@ foreach net $access_nets {
   dict set touched [$net getName] $net
 }
 set markers [route_violations $drc_report]
+set session_markers $markers
+set judged_report $drc_report
+
+# After a stop on DRT-1231 the session's marker count is stale: the route
+# is judged on the router's check of the written database in a session of
+# its own, against that of the input, and the data nets of new markers
+# lose their wires and are routed again
+set check_counts {}
+set marker_rerouted 0
+if {$runs > 1} {
+  set input_check $build_dir/reports/eco_unpoliced_input_check.rpt
+  set edit_check  $build_dir/reports/eco_unpoliced_check.rpt
+  set check_db    [file rootname $output_db]_check.odb
+  set judged_report $edit_check
+  fresh_route_check $input_db $input_check $route_threads
+  for {set round 0} {1} {incr round} {
+    write_db $check_db
+    fresh_route_check $check_db $edit_check $route_threads
+    lassign [new_markers $input_check $edit_check] markers marker_nets
+    lappend check_counts $markers
+    if {$markers == 0 || $round >= $check_rounds || [llength $marker_nets] == 0} {
+      break
+    }
+    foreach net $marker_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set touched [$net getName] $net
+    }
+    incr marker_rerouted [llength $marker_nets]
+    lassign [route_past_access_stops $drc_report $route_runs] more_runs more_nets
+    incr runs $more_runs
+    foreach net $more_nets {
+      dict set touched [$net getName] $net
+      lappend access_nets $net
+    }
+  }
+  file delete -force $check_db
+}
 set route_seconds [expr {[clock seconds] - $route_start}]
 
 set unrouted 0
@@ -483,13 +526,17 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts $report "nets routed again      [dict size $touched] ($changed_count with changed pins, [llength $access_nets] after DRT-1231)"
+puts $report "nets routed again      [dict size $touched] ($changed_count with changed pins, [llength $access_nets] after DRT-1231, $marker_rerouted named in new markers)"
 puts $report "detailed routing runs  $runs, $route_seconds s"
-puts $report "router DRC markers     $markers"
+if {[llength $check_counts] > 0} {
+  puts $report "router DRC markers     $markers new against the input, by the router's check in a session of its own after each round ([join $check_counts {, }]); the session's own count $session_markers is stale after a stop"
+} else {
+  puts $report "router DRC markers     $markers"
+}
 puts $report "unrouted nets          $unrouted"
 if {$markers > 0 || $unrouted > 0} {
   write_db $failed_db
-  utl::error FLW 96 "The ECO route left $markers markers and $unrouted unrouted nets; see $drc_report, database kept as $failed_db."
+  utl::error FLW 96 "The ECO route left $markers markers and $unrouted unrouted nets; see $judged_report, database kept as $failed_db."
 }
 write_db $output_db
 step_done "edit, placement and route"
