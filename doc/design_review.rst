@@ -908,15 +908,19 @@ left open under the plan as written.
        15 is in no case, so the bench alone would not catch a detector
        gate of the netlist on a wrong bit.
      - Low
-     - The patch as read loads (CIR, PIR) = (0, 1), (1, 0), (0, 1100) and
-       (3, 0). A case with a rate of 0x8000 alone remains to be added, and
-       the netlist's detectors rest on equivalence.
+     - The patch as first read loads (CIR, PIR) = (0, 1), (1, 0),
+       (0, 1100) and (3, 0). The patch now also loads (0x8000, 0) and
+       (0, 0x8000) in run ``basic`` after its unpoliced cases, and fails
+       the run if any of their verdicts is unpoliced; the netlist's
+       detectors also rest on equivalence.
      - Patched bench runs ``adjacent`` and ``basic``; mutants and coverage
        at the locked bars on the patched design; equiv on the ECO's
-       layout. Run C10's diagnostic sign-off: bench (16 of 16), mutants
-       (96.7% and 95.0%), coverage (100% of lines, 98.6% of branches) and
-       equiv passed. The case with a rate of 0x8000 alone was not added:
-       open.
+       layout. Run C10's diagnostic sign-off (before the 0x8000 case):
+       bench (16 of 16), mutants (96.7% and 95.0%), coverage (100% of
+       lines, 98.6% of branches) and equiv passed. With the 0x8000 case,
+       sign-off's bench of the ECO's configuration passed 16 of 16 on the
+       patched copy, and failed run ``basic`` (colour 3 where the model
+       gives red) on a copy whose zero detector read CIR bits 0 to 14 only.
    * - UP-7
      - After a core reset every burst is 0, and the unpoliced checks of a
        binding cap its Tc and Tp at 0 (interface, section 13.2). A host

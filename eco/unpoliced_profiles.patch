@@ -20,7 +20,8 @@ profile behaves as in release 1.2.
   against the testbench's model:
     basic        a profile as the core reset left it and one with bursts
                  only: colour 3, forward, CNT_FWD, tokens capped and not
-                 taken, shown by the colours once rates are written
+                 taken, shown by the colours once rates are written; then
+                 a CIR of 0x8000 alone and a PIR of 0x8000 alone, policed
     adjacent     both ways of one set on an unpoliced and a policed profile
                  in adjacent slots, across a tick edge and before an update
                  of the other way; one rate of a profile written from 0 to
@@ -127,7 +128,7 @@ index 4ecd0c7..04948da 100644
      dirty_binding_s5_q <= write_entry;
    end
 diff --git a/tb/sav_tb.sv b/tb/sav_tb.sv
-index 5181c7f..23068f4 100644
+index 5181c7f..5c982b8 100644
 --- a/tb/sav_tb.sv
 +++ b/tb/sav_tb.sv
 @@ -198,6 +198,8 @@ module sav_tb;
@@ -563,7 +564,7 @@ index 5181c7f..23068f4 100644
  
      // Teardowns then checks of the removed subscribers
      for (int i = 0; i < 6 && host_list.size() > 0; i++) begin
-@@ -1750,16 +2007,70 @@ module sav_tb;
+@@ -1750,16 +2007,83 @@ module sav_tb;
      if (!cover_pass_type[0] || !cover_pass_type[1]) fail("coverage: a key type never passed");
    endtask
  
@@ -614,6 +615,19 @@ index 5181c7f..23068f4 100644
 +    desc_q.push_back('{d: probe(u[0], 0), id: next_id++});
 +    desc_q.push_back('{d: probe(u[0], 1), id: next_id++});
 +    wait_quiet();
++
++    // Rates whose only bit is the top one, CIR = 0x8000 on profile 8 and
++    // PIR = 0x8000 on profile 9: both profiles are policed, so no verdict
++    // of theirs is unpoliced
++    load_profile(8, '{cir: 16'h8000, pir: 16'd0, cbs: 24'd20000, pbs: 24'd30000});
++    load_profile(9, '{cir: 16'd0, pir: 16'h8000, cbs: 24'd20000, pbs: 24'd30000});
++    seen = unpoliced_seen;
++    for (int i = 0; i < 2; i++) begin
++      desc_q.push_back('{d: probe(u[i], 300), id: next_id++});
++      desc_q.push_back('{d: probe(u[i], 9000), id: next_id++});
++    end
++    wait_quiet();
++    if (unpoliced_seen != seen) fail("a profile whose only rate bit is bit 15 was not policed");
 +    for (int i = 0; i < 2; i++) queue_update(teardown_of(u[i]));
 +    wait_quiet();
 +  endtask
@@ -637,7 +651,7 @@ index 5181c7f..23068f4 100644
    endtask
  
    // Setup whose checks always reach the policer
-@@ -1773,13 +2084,14 @@ module sav_tb;
+@@ -1773,13 +2097,14 @@ module sav_tb;
    endfunction
  
    // Tokens one short of, and equal to, the cost of a 200-byte check (3,200)
@@ -655,7 +669,7 @@ index 5181c7f..23068f4 100644
                            24'(tokens[i][1]), i);
          queue_update(u);
          wait_quiet();
-@@ -2019,6 +2331,96 @@ module sav_tb;
+@@ -2019,6 +2344,96 @@ module sav_tb;
        expect_refresh(base + 32, s);
        expect_issue(ids[15], base + 34, "check after the reserved refresh");
      end
@@ -752,7 +766,7 @@ index 5181c7f..23068f4 100644
    endtask
  
    // ==========================================================================
-@@ -2305,9 +2707,94 @@ module sav_tb;
+@@ -2305,9 +2720,94 @@ module sav_tb;
      refresh_order();
      peak_products(1);
      peak_products(0);
@@ -847,7 +861,7 @@ index 5181c7f..23068f4 100644
    // ==========================================================================
    // Run 5: ring node and registers
    // ==========================================================================
-@@ -2543,6 +3030,7 @@ module sav_tb;
+@@ -2543,6 +3043,7 @@ module sav_tb;
        first_after_core_reset();
        wait_ring_idle();
        if (ring_error_seen == errors_before) fail("no ring access answered with error during the core reset");
@@ -855,7 +869,7 @@ index 5181c7f..23068f4 100644
        restart_traffic(8);
      end
  
-@@ -2566,6 +3054,26 @@ module sav_tb;
+@@ -2566,6 +3067,26 @@ module sav_tb;
      read_counters();
    endtask
  
@@ -882,7 +896,7 @@ index 5181c7f..23068f4 100644
    // ==========================================================================
    // Run 7: ring reset alone
    // ==========================================================================
-@@ -2966,7 +3474,11 @@ module sav_tb;
+@@ -2966,7 +3487,11 @@ module sav_tb;
    endtask
  
    task automatic test_replay();
@@ -895,7 +909,7 @@ index 5181c7f..23068f4 100644
      bring_up();
      foreach (files[i]) begin
        if (i > 0) begin
-@@ -2975,8 +3487,8 @@ module sav_tb;
+@@ -2975,8 +3500,8 @@ module sav_tb;
          host_clear();
          wait_core_run();
        end
@@ -906,7 +920,7 @@ index 5181c7f..23068f4 100644
      end
    endtask
  
-@@ -3169,6 +3681,11 @@ module sav_tb;
+@@ -3169,6 +3694,11 @@ module sav_tb;
      ring_answers = 0;
      ring_frames_passed = 0;
      ring_first_id_last = 0;

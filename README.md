@@ -82,4 +82,4 @@ PASS is signed off (*Benitoite-SAV build guide*).
 - Timing before the ECO: setup -48.6 ps at SS, hold -1.1 ps at FF in C10 (*Run C10*, section 1.1).
 - 95 long nets over the routing stage's bounds in C10 (*Run C10*, section 1.1).
 - The insertion step's stale summary line (*Trials T10 to T11b on the ECO insertion step*, section 3).
-- Two surviving mutants (*Benitoite-SAV integration datasheet*, section 9.2); no bench case with a rate of bit 15 alone (*Benitoite-SAV design review record*, section 6, UP-6).
+- Two surviving mutants (*Benitoite-SAV integration datasheet*, section 9.2).
