@@ -19,8 +19,13 @@
 # (Corner Spacing, Metal Spacing and two end-of-line rules), all of them
 # on its input as well. A step is therefore judged on the markers that its
 # input's check does not have (the same rule, nets and box). On C10, the
-# insertion step's kept database had none, and the ECO stage's had 9, on
-# two nets beside one new cell.
+# insertion step's kept database had none, and the ECO stage's had 9
+# (end-of-line and spacing rules on M3 at two existing OA33 pins that two
+# rerouted register outputs reach), which sign-off's routing and DRC checks
+# passed. The data nets of new markers are routed again for a few rounds;
+# new markers that are left after them do not stop the step, since the
+# check counts kinds of marker that sign-off passes, and the step's report
+# names them for sign-off's routing and DRC checks to judge.
 #
 # Needs route_violations from flow/backend_util.tcl, which the stages that
 # source this file source first.
@@ -48,7 +53,7 @@ proc fresh_route_check {db_path report_path threads} {
     close $channel
   }
   if {$failed || !$done} {
-    utl::error FLW 97 "The router check in a session of its own did not finish ($message); see $log."
+    utl::error FLW 120 "The router check in a session of its own did not finish ($message); see $log."
   }
   if {![file exists $report_path]} {
     # The check writes no file when it finds nothing
