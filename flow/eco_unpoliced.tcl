@@ -96,8 +96,10 @@ set hold_per_end  2
 set place_sweeps  8
 set route_runs    5
 # Rounds that route the data nets of new markers again, after a route that
-# stopped on DRT-1231 (flow/route_judge.tcl)
-set check_rounds  3
+# stopped on DRT-1231 (flow/route_judge.tcl). Each round's route runs all
+# 64 iterations, since the session's count stays stale (15 minutes on run
+# C10's base), so one round is tried.
+set check_rounds  1
 
 file mkdir $build_dir/reports
 
