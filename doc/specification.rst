@@ -1317,6 +1317,18 @@ links is timed again by sign-off and the scan shift simulation runs on the
 edited netlist (design review record, item UP-9). Repair is limited to the edit's own nets and endpoints: the new
 cells are sized or placed again, and no start cell changes.
 
+Where the detailed route stops on a pin without access point (DRT-1231),
+the stopped pin's net loses its wires and the route runs again in the
+same session, whose marker count then stays at the count of the stop.
+That route is judged on the router's own DRC check of the written
+database in a new session, counting only the markers that the start
+database's check does not have; their data nets are routed again once. New
+markers that are still left do not stop the stage: they are written in its
+report and left to sign-off's routing and DRC checks, since the check also
+finds 259 markers of the same kinds on run C10's signed base, which the
+routing stage's route does not count and sign-off passes (run record
+*Trial T12: judging a stopped ECO route in a session of its own*).
+
 14.4 Timing of the edit
 -----------------------
 

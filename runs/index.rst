@@ -749,6 +749,7 @@ citations name, to the record that now holds it.
 - `Run C8 and release 1.2 <c8_release_1_2.rst>`__
 - `Probe: repeatability of the detailed route <route_repeatability.rst>`__
 - `Run C10, the first clean run for release 1.3 <c10_release_1_3_attempt.rst>`__
+- `Trial T12: judging a stopped ECO route in a session of its own <t12_route_judge.rst>`__
 
 3. Releases
 ===========
