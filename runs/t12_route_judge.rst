@@ -109,3 +109,37 @@ minutes); the check found the same 9 markers.
   to its extraction with the judge, so the stage's timing and its count of
   rerouted nets with the judge come from run C11 only. The judge's count
   of 259 was not held against another tool.
+
+4. Trial T13: the same ECO without the stop (diagnostic)
+========================================================
+
+Was the stale second route the cause of the 66 nets that C10's ECO
+changed without touching them (goal nets_rerouted, 173 against 120)? A
+copy of the ECO stage of 469d454 (not committed) also destroyed, before
+its first route, the wires of the net at the pin where C10's route had
+stopped (``net15600``, a scan enable leaf), and ran on C10's signed base
+with 4 threads, 21:40 to 22:04 (1,427 s).
+
+- The route did not stop: 908, 91, 73 and 0 violations after iterations
+  0 to 3, no unrouted net, 916 s, 107 nets routed again (the stage's 106
+  and ``net15600``).
+- The router's check in a session of its own found the same 9 new markers
+  at the two OA33 pins as after C10's stopped route, with a clean count
+  from the router itself; so those markers come with the ECO's
+  connections, not with the stop.
+- Nets whose routing differs from the start (own count, DEF of each
+  database written by OpenROAD, ``+ ROUTED`` text of each net compared):
+  133 changed and 33 new, against 143 changed and 33 new for C10's kept
+  database by the same count (sign-off counted 173 there). About 59
+  nets that the stage did not touch were still changed, so the router's
+  repair of its first iteration's violations around the edit, not the
+  stale route, changes most of them.
+- Edited endpoints on the stage's extraction, setup at SS after the edit:
+  colour[0] 23.1, colour[1] 26.8, deduct_commit 22.3, deduct_peak 28.4,
+  reason[0] 20.1, reason[2] 54.4, source paths 17.9 ps; hold at FF 38.4,
+  47.0, 55.8, 55.6, 46.3, 39.6 and 24.4 ps (as C10's kept database within
+  0.5 ps).
+
+Not done: a flow change from this trial. Naming that net is no rule for
+the stage, and the stage's goal on rerouted nets is not met either way.
+
