@@ -140,6 +140,17 @@ with 4 threads, 21:40 to 22:04 (1,427 s).
   47.0, 55.8, 55.6, 46.3, 39.6 and 24.4 ps (as C10's kept database within
   0.5 ps).
 
+A second run of the same copy with ``-drc_report_iter_step 1`` (22:05 to
+22:28, stopped by hand after the route) gave the same iterations (908, 91,
+73, 0). Its report after iteration 1 holds 91 markers: 27 end-of-line
+keep-out, 23 shorts, 22 corner spacing, 8 metal spacing and 8 cut spacing,
+54 on M2 and 21 on M3, all between x = 120 and 210 um and y = 100 and
+145 um, around the rate registers and the detectors, and 86 nets, most of
+them rerouted register outputs (``_04217_``, ``_04209_``, ``_04189_``) and
+their neighbours. The first iteration's violations are therefore the
+rerouted register outputs and new nets crossing a dense M2 and M3 area,
+and the router's repair of them moves the neighbouring nets.
+
 Not done: a flow change from this trial. Naming that net is no rule for
 the stage, and the stage's goal on rerouted nets is not met either way.
 
