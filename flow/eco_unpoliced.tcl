@@ -213,6 +213,13 @@ set start_pins [net_pins $block]
 # fills again. The global route is the one saved with the routed database.
 remove_fillers
 set_route_layers
+# The rerouted register outputs and new nets cross a dense M2 and M3 area
+# around the rate registers, and the router's repair of their first
+# violations moved nets that the edit does not touch (trial T13). With less
+# of M2 and M3 for the ECO's global route, nets whose routing changed fell
+# from 176 to 150 by the same own count on run C10's base (trial T14).
+set_global_routing_layer_adjustment M2 0.75
+set_global_routing_layer_adjustment M3 0.55
 global_route -start_incremental
 est::set_parasitics_src placement
 

@@ -154,3 +154,28 @@ and the router's repair of them moves the neighbouring nets.
 Not done: a flow change from this trial. Naming that net is no rule for
 the stage, and the stage's goal on rerouted nets is not met either way.
 
+5. Trial T14: less of M2 and M3 for the ECO's global route
+==========================================================
+
+Since the first iteration's violations lie on M2 and M3 (section 4), a
+copy of the ECO stage of 90e1b29 held back 75% of M2 and 55% of M3 (the
+flow's 50% and 30%) for the incremental global route, and ran on C10's
+signed base with 4 threads, 22:28 to 23:25 (3,385 s).
+
+- The route stopped on DRT-1231 at the same pin; the second route's
+  count stayed stale (564); the check in a session of its own found the
+  same 9 new markers before and after the one round, which were left to
+  sign-off as the stage now does (3 route runs, 2,833 s). No unrouted net.
+- Nets whose routing differs from the start, by the own count of
+  section 4: 117 changed and 33 new (150), against 143 and 33 (176) for
+  C10's stage and 133 and 33 (166) for trial T13. Still over the goal of
+  120, which sign-off counts.
+- Edited endpoints, setup at SS after the edit: colour[0] 23.2,
+  colour[1] 23.8, deduct_commit 19.8, deduct_peak 25.9, reason[0] 20.0,
+  reason[2] 53.9, source paths 20.3 ps; hold at FF 38.4, 49.5, 58.9, 55.9,
+  46.1, 38.3 and 24.0 ps; no slew, capacitance or fanout miss on a touched
+  net.
+
+The flow takes this setting from the commit after this record. Run C11
+started before it, so C11's ECO stage runs without it.
+
