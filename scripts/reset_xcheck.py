@@ -114,9 +114,14 @@ def physical_stubs(name, netlist, models, work):
 def compile_design(name, sources, work):
     image = work / f"{name}.vvp"
     log   = work / f"{name}_compile.log"
-    # The package goes ahead of the testbench, which imports it
-    command = ["iverilog", "-g2012", "-o", str(image), "-s", "reset_xcheck", str(PACKAGE), str(TESTBENCH)]
-    command += [str(source) for source in sources if source != PACKAGE]
+    # The package goes ahead of the testbench, which imports it: the design's
+    # own copy where its sources have one (the patched copy of release 1.3
+    # lists build/unpoliced/src/rtl/sav_pkg.sv), else rtl/sav_pkg.sv, and
+    # once only
+    packages = [source for source in sources if source.name == PACKAGE.name]
+    package  = packages[0] if packages else PACKAGE
+    command = ["iverilog", "-g2012", "-o", str(image), "-s", "reset_xcheck", str(package), str(TESTBENCH)]
+    command += [str(source) for source in sources if source.name != PACKAGE.name]
     with open(log, "w") as out:
         result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not image.is_file():
