@@ -64,7 +64,10 @@ def build_bench(design, work):
 
 
 def run_bench(binary, plusargs, period, work):
+    # A plusarg may hold a path (the ECO's replay run reads
+    # +cases=build/unpoliced/src/tests/cases), which a file name can't
     name = ",".join(arg.lstrip("+") for arg in plusargs.split())
+    name = re.sub(r"[^A-Za-z0-9_.,=-]", "_", name)
     log  = work / f"run_{name}.log"
     with open(log, "w") as out:
         subprocess.run([str(binary)] + plusargs.split() + [f"+period_ns={period}"],
