@@ -865,7 +865,8 @@ left open under the plan as written.
        section 14.2. Section 14.2 and the goal comment now give the
        script's structure; run C10's diagnostic sign-off counted 33 cells
        added (31 gates, 2 delay cells) and 173 nets rerouted, of which the
-       stage routed 107 (goal 120: missed).
+       stage routed 107 (goal 120: missed); run C11's recorded sign-off
+       counted 33 and 167, of which the stage routed 106 (missed).
    * - UP-4
      - As first written, the make rule of the ECO stage passes
        ``ECO_INPUT`` and ``ECO_OUTPUT`` and waits for ``edit.odb``, while

@@ -1299,7 +1299,8 @@ ran from a first count of 33 cells and 106 nets, allow 40 cells added, 120
 nets rerouted and no cell removed. In run C10 the stage added
 33 cells (two of them delay cells) and sign-off counted 173 nets rerouted,
 over the goal (*Run C10, the first clean run for release 1.3*, section
-2.2).
+2.2); in run C11, 33 cells and 167 nets, over the goal too (*Run C11, the
+second clean run for release 1.3*, section 3).
 
 14.3 Placement and routing
 --------------------------
@@ -1380,4 +1381,6 @@ that costs the endpoint's setup at SS is not kept. The slack of each edited
 endpoint and of the paths from the source registers, before and after the
 ECO, is in the run records: for run C10, at SS and FF on the database
 that the stage kept (*Run C10, the first clean run for release 1.3*,
-section 2.2); release 1.3 is not yet made.
+section 2.2), and for run C11 at SS, TT and FF in both modes (*Run C11,
+the second clean run for release 1.3*, section 3); release 1.3 is not yet
+made.

@@ -677,6 +677,29 @@ tool's lines, the diagnosis and the fix, and section 2 lists every record.
      - 0
      - 8,735
      - `Run C10, the first clean run for release 1.3 <c10_release_1_3_attempt.rst>`__, section 1
+   * - C11
+     - 778e917
+     - make signoff at 90e1b29, empty build folder (routed database)
+     - 7
+     - -48.5
+     - -360
+     - -1.1
+     - 0
+     - 0
+     - -
+     - `Run C11, the second clean run for release 1.3 <c11_release_1_3_second.rst>`__, section 2
+   * - C11
+     - 778e917
+     - make signoff at 90e1b29, empty build folder (after the ECO; sign-off:
+       PASS, release run PASS)
+     - 7
+     - +0.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 8,736
+     - `Run C11, the second clean run for release 1.3 <c11_release_1_3_second.rst>`__, section 2
 
 Area is the macro and cell area reported by synthesis for S1, the
 standard-cell area at global placement, before scan stitching, for the P
@@ -697,7 +720,7 @@ recorded run of ``make signoff``. X5's row is sign-off's slack on its
 routed database, with its routing stage's cell area; its ECO'd database passed slack and electrical in a
 sign-off run of those two checks (not recorded), like C4's. The K rows ran
 the clock tree stage alone (setup at SS after its repair, placement
-estimates). C5's, C6's, C7's, C8's and C10's first rows are their routing stages' extracted
+estimates). C5's, C6's, C7's, C8's, C10's and C11's first rows are their routing stages' extracted
 timing, their second the recorded sign-off run. T10's and T11's figures are their
 own reports on their extraction (flow constraints); T11b's is its row. T7's, T8's and T9's setup
 figures are their clock tree stages' after repair, at SS on placement
@@ -750,6 +773,7 @@ citations name, to the record that now holds it.
 - `Probe: repeatability of the detailed route <route_repeatability.rst>`__
 - `Run C10, the first clean run for release 1.3 <c10_release_1_3_attempt.rst>`__
 - `Trial T12: judging a stopped ECO route in a session of its own <t12_route_judge.rst>`__
+- `Run C11, the second clean run for release 1.3 <c11_release_1_3_second.rst>`__
 
 3. Releases
 ===========
@@ -771,6 +795,11 @@ at which one ``make signoff`` from an empty build folder ran.
 | 1.3     | not made  | C10    | not signed off: the base SIGNOFF FAIL on slack |
 |         |           |        | (setup -7.7 ps, hold -1.1 ps); the ECO stage   |
 |         |           |        | stopped                                        |
++---------+-----------+--------+------------------------------------------------+
+| 1.3     | not made  | C11    | not signed off: the base SIGNOFF PASS (27) and |
+|         |           |        | release run PASS (29); the ECO's configuration |
+|         |           |        | SIGNOFF FAIL on nets_rerouted (167, goal 120)  |
+|         |           |        | and two own-check scripts                      |
 +---------+-----------+--------+------------------------------------------------+
 
 Release 1.2 ran ``make signoff SIGNOFF_FLAGS="-j 10 --record"`` from an

@@ -16,41 +16,38 @@ The picture is drawn from the GDS of run C8 by `flow/layout_image.py`
 ## Status
 
 - **The head is not signed off.** Release 1.2 is commit 90fa27a (run C8):
-  `make signoff` from an empty build folder gave SIGNOFF PASS (28 passed),
-  `--release` SIGNOFF PASS (29 passed).
+  SIGNOFF PASS (28 passed), `--release` SIGNOFF PASS (29 passed).
 - Release 1.3 (unpoliced rate profiles, an ECO on release 1.2's database)
-  is not made. Its first clean run, C10 (`make signoff` at b2e1f58), gave the
-  rebuilt base SIGNOFF FAIL on slack: the insertion step's route stopped on
-  DRT-1231, ended at 71 markers and passed its input through. The ECO stage
-  then stopped the same way (584 markers), but sign-off found its kept
-  database's routing clean; it failed only on the base's slack and on goals
-  (*Run C10*, section 2).
+  is not made. Run C11 (`make signoff` at 90e1b29 from an empty build
+  folder) signed off the rebuilt base (27 passed; `--release` 29 passed),
+  but the ECO's configuration failed on nets_rerouted (167, goal 120) and
+  on two own-check scripts, fixed after the run (*Run C11, the second
+  clean run for release 1.3*). Later commits change the ECO stage and
+  those scripts and have had no clean run.
 
 ## Targets
 
-C8 is release 1.2 (*Run C8 and release 1.2*, section 5). C10 ran at
-b2e1f58 (*Run C10, the first clean run for release 1.3*). The ECO column is
-sign-off (configuration of e5e1093) of the database that the ECO stage of
-ab85c06 kept on C10's base: a diagnostic, not a release.
+Figures of C8 (release 1.2) and of C11 at 90e1b29 (sign-off of both
+configurations; *Run C11*, sections 2 and 3).
 
-| Target | Required | Base: C8 (1.2) | Base: C10 | ECO on C10 |
+| Target | Required | C8 (1.2) | C11 base | C11 ECO |
 |---|---|---|---|---|
-| Setup at SS, `func` | >= 0 | +2.3 ps | -7.7 ps | -7.7 ps |
-| Setup at TT, FF | >= 0 | +217.3, +300.5 | +220.2, +300.6 | +220.9, +300.6 |
-| Hold at SS, TT, FF | >= 0 | +35.9, +21.6, +7.6 | +36.9, +15.3, -1.1 | +36.9, +15.3, -1.1 |
-| `shift`: setup at SS | >= 0 | +623.9 ps | +623.2 ps | +623.2 ps |
-| Port registers from clock mean | <= 55.6 ps | 41.1 ps | 40.6 ps | 40.8 ps |
+| Setup at SS, `func` | >= 0 | +2.3 ps | +0.6 ps | +0.65 ps |
+| Setup at TT, FF | >= 0 | +217.3, +300.5 | +220.1, +300.5 | +220.6, +300.6 |
+| Hold at SS, TT, FF (both modes) | >= 0 | +35.9, +21.6, +7.6 | +36.6, +22.1, +7.5 | same as base |
+| `shift`: setup at SS, TT, FF | >= 0 | +623.9 ps | +623.2, +741.7, +808.1 | same |
+| Port registers from clock mean | <= 55.6 ps | 41.1 ps | 40.6 ps | 40.7 ps |
 | Slew: clock pins | <= 60 ps | 21.8 ps | 22.5 ps | 22.5 ps |
 | Verdict, pass-through latency | <= 12, = 2 | 12, 2 | 12, 2 | 12, 2 |
 | Check rate, updates waiting | >= 421.8 Mpps | 421.9 | 421.9 | 421.9 |
 | Outline | 37,100 to 37,900 um2 | 37,506.7 | 37,506.7 | 37,506.7 |
-| SLVT share | <= 25% | 2.9% | 2.9% | not run |
-| Cells | about 50,000 | 51,273 | 51,248 | 51,281 |
-| IR drop, power | <= 2.5% | 1.44%, 51.77 mW | 1.45%, 51.76 mW | 1.45%, 51.77 mW |
+| SLVT share | <= 25% | 2.9% | 3.0% | pass |
+| Cells | about 50,000 | 51,273 | 51,256 | 51,289 |
+| IR drop VDD, VSS; power | <= 2.5% | 1.44%, 1.17%; 51.77 mW | 1.45%, 1.18%; 51.76 mW | 1.45%, 1.18%; 51.77 mW |
 | DRC, LVS, equivalence | pass | pass | pass | pass |
 | Mutants; coverage | 26/30, 14/20; 90% | 29/30, 19/20; 100% | same | same |
-| ECO: cells added, removed; nets | <= 40, 0; <= 120 | - | - | 33, 0; 173 (missed) |
-| `clk` skew at SS | <= 80 ps | 109.2 ps (missed) | not measured | not measured |
+| ECO: cells added, removed; nets | <= 40, 0; <= 120 | - | - | 33, 0; 167 (missed) |
+| `clk` skew at SS (own clock report) | <= 80 ps | 109.2 ps (missed) | 111.8 ps (missed) | not measured |
 
 ## Build
 
@@ -74,12 +71,13 @@ PASS is signed off (*Benitoite-SAV build guide*).
 
 ## Open
 
-- Release 1.3 not signed off (*Run C10, the first clean run for release 1.3*).
-- Insertion step and ECO stage: a route stopped by DRT-1231 keeps a stale marker count, so both rejected layouts that sign-off's router check passes; the insertion's own layout still missed setup by 10.6 ps (*Run C10*, sections 2.2 to 3).
-- ECO: 173 nets rerouted against a goal of 120 (*Run C10*, section 2).
+- Release 1.3 not made (*Run C11, the second clean run for release 1.3*, section 4).
+- ECO: 167 nets rerouted against a goal of 120; the router moves untouched nets around the edit (*Trial T12*, sections 4 and 5).
+- ECO own checks `bench_latency` and `reset_xcheck` failed in C11 on script faults, fixed after it (*Run C11*, section 3).
+- Insertion step: setup +0.6 ps at SS, 19.7 ps under its estimate (*Run C11*, section 2).
+- A route stopped by DRT-1231 keeps a stale marker count; judged in a session of its own (*Trial T12*).
 - Detailed route not repeatable: the routing stage's in-session router state (*Probe: repeatability of the detailed route*, section 3).
-- `clk` skew 109.2 ps at SS, target 80 ps (*Run C8 and release 1.2*, section 4).
-- Timing before the ECO: setup -48.6 ps at SS, hold -1.1 ps at FF in C10 (*Run C10*, section 1.1).
-- 95 long nets over the routing stage's bounds in C10 (*Run C10*, section 1.1).
-- The insertion step's stale summary line (*Trials T10 to T11b on the ECO insertion step*, section 3).
+- `clk` skew 111.8 ps at SS in C11 (C8 109.2), target 80 ps (*Run C11*, section 2; *Run C8 and release 1.2*, section 4).
+- Timing before the ECO: setup -48.5 ps at SS, hold -1.1 ps at FF in C11 (*Run C11*, section 2).
+- The insertion step's stale summary line (*Run C11*, section 2).
 - Two surviving mutants (*Benitoite-SAV integration datasheet*, section 9.2).
