@@ -20,8 +20,7 @@ C11 ran ``make signoff SIGNOFF_FLAGS="-j 10 --record"`` in a fresh clone
 of 90e1b29 with an empty build folder and an empty HOME, with the
 Makefile's thread counts (``THREADS=4``, ``ROUTE_THREADS=10``,
 ``UNPOLICED_THREADS=4``), from 21:25:50 to 00:45:12 (3 h 19 min). Two
-earlier starts, at ee8d3c3 (20:47) and 5b7415a (21:22), were stopped by
-hand during placement to take in the judge's last two changes (*Trial
+earlier starts, at ee8d3c3 (20:47) and 5b7415a (21:22), were stopped during placement to take in the judge's last two changes (*Trial
 T12*, section 3). Stage times: clock tree 664 s, routing 4,703 s, finish
 25 s, ECO swaps 450 s, insertion 1,403 s, ECO finish 22 s, views 91, 64 and
 69 s; the unpoliced ECO's start extraction 90 s, edit 1,405 s, finish 19 s,

@@ -28,7 +28,7 @@ aim with room for the rerouted wires.
   own, 20:30 to 21:00.
 - Test A: the ECO stage of commit 249b9e7 (``flow/eco_unpoliced.tcl``,
   three rounds) on C10's signed base and its start extraction, with 4
-  threads, beside test B. It was stopped by hand at 21:33, after its first
+  threads, beside test B. It was stopped at 21:33, after its first
   round, to free the cores for run C11.
 
 The commands were make's, with the environment that make passes
@@ -102,7 +102,7 @@ minutes); the check found the same 9 markers.
 - Commit 90e1b29: the ECO stage tries one round, not three, since a round
   costs about 20 minutes and test A's round changed nothing.
 - Run C11 was started at 20:47 (ee8d3c3) and at 21:22 (5b7415a), and both
-  starts were stopped by hand during placement to take in the last two
+  starts were stopped during placement to take in the last two
   changes; the run of record started at 21:25 at 90e1b29.
 - Not checked: whether the 9 markers are real breaks of the kit's rules
   (the kit's DRC deck in sign-off passed them); test A's ECO was not run
@@ -141,7 +141,7 @@ with 4 threads, 21:40 to 22:04 (1,427 s).
   0.5 ps).
 
 A second run of the same copy with ``-drc_report_iter_step 1`` (22:05 to
-22:28, stopped by hand after the route) gave the same iterations (908, 91,
+22:28, stopped after the route) gave the same iterations (908, 91,
 73, 0). Its report after iteration 1 holds 91 markers: 27 end-of-line
 keep-out, 23 shorts, 22 corner spacing, 8 metal spacing and 8 cut spacing,
 54 on M2 and 21 on M3, all between x = 120 and 210 um and y = 100 and
