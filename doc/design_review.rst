@@ -247,8 +247,11 @@ in the following table. They are reviewed in the same way as the plan.
        the old read completes late and the next read takes its
        acknowledge.
      - Low
-     - None needed: ``clk`` is at least as fast as ``ring_clk`` in both
-       modes. The specification states the dependence (section 7.4).
+     - No design change. Register accesses need ``clk`` more than twice
+       as fast as ``ring_clk``, because the node loads its access frame at
+       every take, also during its reset. Mode ``func`` meets this, and mode
+       ``shift`` carries no register access (specification, section 7.4;
+       interface, section 9.1).
      - Register crossing model, half-clock variant (must fail).
    * - IM-5
      - The core reset minimum read as 4 ring cycles or 8 core cycles,

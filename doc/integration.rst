@@ -410,10 +410,11 @@ following table gives their periods.
 +--------------+--------+---------------------+------------------+-------------------------+
 
 Register accesses cross between the clocks through a four-phase handshake with
-two-stage synchronizers inside the block, so the chip needs no relation
-between the two clocks. The crossing needs ``clk`` to be at least as fast as
-``ring_clk``, which holds in both modes. The clock-pin slew inside the block
-was 21.8 ps at TT in run C8 (limit 60 ps).
+two-stage synchronizers inside the block, so the chip needs no phase relation
+between the two clocks. The crossing needs ``clk`` to be more than twice as
+fast as ``ring_clk`` for register accesses. Mode ``func`` meets this, and mode
+``shift`` carries no register access. The clock-pin slew inside the block was
+21.8 ps at TT in run C8 (limit 60 ps).
 
 5.2 Resets
 ----------
@@ -423,8 +424,9 @@ its own clock domain. ``desc_credit`` and ``upd_ready`` fall at once when
 ``rst_n`` falls, and ``ring_out_valid`` when ``ring_rst_n`` falls, so no port
 completes a transfer in the cycle in which the reset behind it falls. Both
 clocks must run while a reset is low, because the minimum lengths are counted
-in their cycles. The following table gives each reset's minimum low time and
-what it does alone.
+in their cycles. Either clock may stop while both resets are high. An access
+in progress then completes once the clock runs again. The following table
+gives each reset's minimum low time and what it does alone.
 
 +----------------+------------------+-----------+-----------+--------------------------------+
 | Reset          | Minimum low time | ``func``  | ``shift`` | What it does alone             |
@@ -448,12 +450,14 @@ what it does alone.
 
 Both resets may be low at the same time, in any order. After ``rst_n`` rises
 the block writes zeros to every table row, and the first credit comes at cycle
-c, about 516 edges after the rise. ``upd_ready`` first rises in cycle c, and
-the host must install its subscribers again. After ``ring_rst_n`` rises the
-node handles the frame sampled at the fifth ``ring_clk`` edge, or at the sixth
-when the rise falls too close to an edge. In mode ``shift`` ``test_mode``
-takes both resets straight from their pins, and they are then timed inputs
-with a 4,000 ps budget.
+c. Edge c is the 516th ``clk`` edge after ``rst_n`` rises, or the 517th when
+the rise falls too close to an edge for the first synchronizer stage to take
+it (two edges earlier with ``test_mode`` = 1). ``upd_ready`` first rises in
+cycle c, and the host must install its subscribers again. After ``ring_rst_n``
+rises the node handles the frame sampled at the fifth ``ring_clk`` edge, or at
+the sixth when the rise falls too close to an edge. In mode ``shift``
+``test_mode`` takes both resets straight from their pins, and they are then
+timed inputs with a 4,000 ps budget.
 
 From release 1.3 a rate profile whose committed and peak rates are both 0 is
 not policed (Benitoite-SAV interface and register map, section 13). The
@@ -492,9 +496,12 @@ instances in eight ``ring_clk`` cycles plus whatever stages the chip adds
 between them. A request whose node field (frame bits 47:45) equals
 ``ring_node_id`` is taken off the ring by that instance, and every other frame
 passes unchanged, except that an empty slot can carry this instance's answer.
-With nominal clocks an access takes about 8 ``ring_clk`` cycles from its
-request slot to the answer. A request that meets an access in progress is
-answered at once with status busy, and the ring master retries it.
+An answer is ready at most 9 ``ring_clk`` cycles plus 10 ``clk`` cycles after
+the edge that took its request, counting one extra edge at each of the four
+synchronizer passes (about 101 ns in mode ``func``), and it then leaves in the
+first empty slot. The ring master must therefore leave empty slots. A request
+that meets an access in progress is answered at once with status busy, and the
+ring master retries it.
 
 ``ring_node_id`` must be strapped to a constant, and the eight instances must
 have distinct values from 0 to 7. The first instance whose value matches takes

@@ -328,14 +328,16 @@ later.
 6. Update port
 ==============
 
-The update port uses a valid and ready handshake. An update is accepted at
-an edge at which ``upd_valid`` and ``upd_ready`` are both high. The block
-holds at most one accepted update that has not issued. ``upd_ready`` is high
-in a cycle when no update is held, the core is not in reset and
-initialization has ended. An update accepted at edge a can issue at any slot
-edge r with r >= a + 2, and ``upd_ready`` rises again in cycle r. Under
-section 7 a held update waits at most for 30 checks and one refresh, so it
-issues within 65 edges of its acceptance.
+The update port uses a valid and ready handshake. An update is accepted at an
+edge at which ``upd_valid`` and ``upd_ready`` are both high. ``upd_valid`` may
+fall, and ``upd_data`` may change, before an update is accepted. The block
+takes the update on ``upd_data`` at the accepting edge. The block holds at
+most one accepted update that has not issued. ``upd_ready`` is high in a cycle
+when no update is held, the core is not in reset and initialization has ended.
+An update accepted at edge a can issue at any slot edge r with r >= a + 2, and
+``upd_ready`` rises again in cycle r. Under section 7 a held update waits at
+most for 30 checks and one refresh, so it issues within 65 edges of its
+acceptance.
 
 7. Slot arbitration
 ===================
@@ -391,11 +393,14 @@ ports.
 ------------------
 
 After each core reset the block writes zeros to every row of every table.
-This takes the 512 edges after the core leaves reset (section 10), so edge c
-comes about 516 edges after ``rst_n`` rises. The sender waits for the first
-credit, and ``upd_ready`` first rises in cycle c. No credit is returned, ``upd_ready`` stays low and no
-refresh is raised until it ends. The whole table is therefore empty after a
-core reset, and the host must install its subscribers again.
+This takes the 512 edges after the core leaves reset (section 10) and ends
+at edge c. Edge c is the 516th ``clk`` edge after ``rst_n`` rises, or the
+517th when the rise falls too close to an edge for the first synchronizer
+stage to take it (two edges earlier with ``test_mode`` = 1). The sender waits
+for the first credit, and ``upd_ready`` first rises in cycle c. No credit is
+returned, ``upd_ready`` stays low and no refresh is raised until
+initialization ends. The whole table is therefore empty after a core reset,
+and the host must install its subscribers again.
 
 8.3 Check
 ---------
@@ -527,20 +532,28 @@ cycle later, changed as follows. A request whose node field equals
 | Empty, nothing waiting            | Empty                               |
 +-----------------------------------+-------------------------------------+
 
-An access is in progress from the cycle in which its request is taken until
-its answer has left. With the nominal clocks an access takes about 8
-``ring_clk`` cycles from the slot that carried the request to the answer,
-when an empty slot is then free. ``ring_out_data`` has no defined value in
-an empty slot. The answer is the request with resp = 1, the status,
-and for a read the data. The ring master retries a busy request.
+An access is in progress from the edge at which its request is taken up to the
+edge that places its answer on ``ring_out_data``. A request sampled at the
+next edge is taken. The answer is the request with resp = 1, the status, and
+for a read the data. It is ready at most 9 ``ring_clk`` cycles plus 10 ``clk``
+cycles after the edge that took the request, counting one extra edge at each
+of the four synchronizer passes (about 101 ns with the clocks of mode
+``func``), and it then leaves in the first empty slot. The ring master must
+leave empty slots, because a node sends its answer only in an empty slot.
+``ring_out_data`` has no defined value in an empty slot. The ring master
+retries a busy request.
 
-Accesses cross to the core clock through a four-phase handshake. While the
-core is in reset (section 10) an access is answered with status error and
-does not reach the core registers. An unmapped address is answered with
-status error. A write to a read-only register is answered done and changes
-nothing. Accesses during initialization are carried out as at any other
-time. A write lands at one core edge during its access. The data field of an
-answer with status busy or error has no defined value.
+Accesses cross to the core clock through a four-phase handshake, which needs
+``clk`` to be more than twice as fast as ``ring_clk``. Mode ``func`` meets
+this, and mode ``shift`` carries no register access. An access that is in
+progress when ``rst_n`` falls, or that is taken less than 5 ``clk`` cycles
+plus 2 ``ring_clk`` cycles after ``rst_n`` rises, is answered done or error.
+Every other access that is taken while ``rst_n`` is low is answered error and
+does not reach the core registers. An unmapped address is answered with status
+error. A write to a read-only register is answered done and changes nothing.
+Accesses during initialization are carried out as at any other time. A write
+lands at one core edge during its access. The data field of an answer with
+status busy or error has no defined value.
 
 9.2 Register map
 ----------------
@@ -553,8 +566,8 @@ as 0. All registers are cleared by a core reset.
 +=============+=============+========+======================================+
 | 0x000       | ID          | RO     | 0x53415601                           |
 +-------------+-------------+--------+--------------------------------------+
-| 0x001       | STATUS      | RO     | bit 0 initialization done, bit 1 an  |
-|             |             |        | update is held                       |
+| 0x001       | STATUS      | RO     | bit 0 initialization done (1 from    |
+|             |             |        | edge c), bit 1 an update is held     |
 +-------------+-------------+--------+--------------------------------------+
 | 0x002       | TICK        | RW     | bits 7:0, tick = 32 x (TICK + 1)     |
 |             |             |        | cycles                               |
@@ -620,7 +633,10 @@ named below act from the instant the input falls.
 
 The minimum for ``rst_n`` lets the ring side see the core reset and withdraw
 an access in progress before the core leaves reset. Both resets may be low at
-the same time, in any order.
+the same time, in any order. Both clocks must run while a reset is low,
+because the minimum lengths are counted in their cycles. Either clock may stop
+while both resets are high. An access in progress then completes once the
+clock runs again.
 
 While ``rst_n`` is low, ``desc_credit`` and ``upd_ready`` are 0 from the
 instant it falls, so neither port completes a transfer in the cycle in which
@@ -629,9 +645,10 @@ after ``rst_n`` falls are complete and correct. After that ``vrd_valid``
 stays 0 until descriptors issue again. Descriptors that had not issued are
 dropped without a verdict, and the sender's credits are void.
 
-A request that the node took at either of the two edges after
-``ring_rst_n`` falls can still reach the core, and it is not answered. A
-write of that kind may or may not take effect.
+A request that the node took at either of the two edges after ``ring_rst_n``
+falls can still reach the core, and it is not answered. A write of that kind
+may or may not take effect. If it takes effect, it does so before the node
+handles its first frame after the reset.
 
 The ring node drops frames that arrive while it is in reset, and
 ``ring_out_valid`` is 0 from the instant ``ring_rst_n`` falls until the node

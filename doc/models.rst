@@ -276,14 +276,15 @@ first stage of every synchronizer takes a new level at the first destination
 edge after the change or, once, at the second, and the second stage follows
 one edge later.
 
-Resets are asserted and released between any two edges, and their minimum
-low times are counted in edges of each clock. ``rst_n`` stays low for 8
-``clk`` edges and then for 4 more ``ring_clk`` edges, which every low time of
-4 ``ring_clk`` cycles plus 8 ``clk`` cycles contains. ``ring_rst_n`` stays
-low for at least 4 ``ring_clk`` edges. The clock edges interleave freely,
-except that at least one ``clk`` edge comes between two ``ring_clk`` edges.
-The core clock runs at nine times the ring clock, and section 5.3 shows that
-the ring reset needs this order.
+Resets are asserted and released between any two edges, and their minimum low
+times are counted in edges of each clock. ``rst_n`` stays low for 8 ``clk``
+edges and then for 4 more ``ring_clk`` edges, which every low time of 4
+``ring_clk`` cycles plus 8 ``clk`` cycles contains. ``ring_rst_n`` stays low
+for at least 4 ``ring_clk`` edges. The clock edges interleave freely, except
+that at least one ``clk`` edge comes between two ``ring_clk`` edges. The core
+clock runs at nine times the ring clock. Section 5.3 shows that the model's
+ring reset needs this order, and that the RTL needs ``clk`` to be more than
+twice as fast as ``ring_clk``.
 
 3.2 Runs and sizes
 ------------------
@@ -297,7 +298,7 @@ the clock edges interleave with no order at all.
 3.3 What the model leaves out
 -----------------------------
 
-The following are left out, with the reason for each.
+The following are left out, with the reason or the consequence for each.
 
 - Frames for other nodes and responses. For this node such a slot has the
   same effect as a request that finds an access in progress.
@@ -305,6 +306,13 @@ The following are left out, with the reason for each.
   answered at once like a request taken while the core is in reset, and the
   second cross like a write that changes nothing.
 - Register widths, addresses and the ring master's retries.
+- The load of the access frame at the take. The model loads the frame when
+  it raises the request, whereas the RTL loads it at every take, also while
+  the node is in reset, so that a request addressed to the node during a
+  ring reset can replace the frame of a request that the reset cut. The
+  model's result with ``clk`` as fast as ``ring_clk`` (section 5.3)
+  therefore does not carry over to the RTL, which needs ``clk`` to be more
+  than twice as fast (Benitoite-SAV block specification, section 7.4).
 
 3.4 Properties
 --------------
@@ -505,10 +513,14 @@ first stage of the ring side's synchronizer when the node raises the next
 request. The next read then takes that acknowledge and the old response.
 
 With at least one ``clk`` edge between two ``ring_clk`` edges the model
-passes. The smallest fix is to state in section 7.4 that the ring reset
-relies on ``clk`` running at least as fast as ``ring_clk``, so that the core
-sees the dropped request, and the ring side sees any late acknowledge,
-before the node can raise the next request. This holds in both modes.
+passes, because the core sees the dropped request, and the ring side sees any
+late acknowledge, before the node can raise the next request. This result
+holds for the model only. The RTL loads the access frame at every take, also
+during the node's reset (section 3.3), and the core can copy a request cut by
+a ring reset up to 4 ``clk`` cycles after its rise, while the node can load a
+new frame 2 ``ring_clk`` cycles after it. Section 7.4 of the block
+specification therefore requires ``clk`` to be more than twice as fast as
+``ring_clk`` for register accesses, which mode ``func`` meets.
 
 The core reset needs no such order. The run ``free-clocks-core``, with free
 clocks and only the core reset, passes, because the distributed core reset
@@ -575,8 +587,10 @@ state.
 6. A held update issues within 4N + 1 edges of its acceptance, 65 edges at
    one non-check slot in 16. Section 7 of the interface and register map
    gives the bound for refreshes only.
-7. The ring reset relies on ``clk`` running at least as fast as
-   ``ring_clk`` (section 5.3).
+7. The ring reset relies on ``clk`` running more than twice as fast as
+   ``ring_clk``. The model needs only ``clk`` as fast as ``ring_clk``
+   (section 5.3), a result that does not carry over to the RTL (section
+   3.3).
 8. The core-in-reset flag wins over an acknowledge seen at the same edge.
 9. A reset release that lands near a clock edge can be taken one edge late.
    Section 7.1 of the block specification says so, but section 10 of the

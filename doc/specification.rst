@@ -501,11 +501,13 @@ need with 6 ``clk`` cycles to spare, and the core logic then takes its reset
 state at ten or more edges.
 
 ``ring_rst_n`` needs no time from the core side, because the ring side raises
-no new request until it sees the acknowledge low. This relies on ``clk``
-being at least as fast as ``ring_clk``, which holds in both modes. The
-crossing model found that with ``clk`` at half the ring clock a read left
-over from before the ring reset completes late, and the next read takes its
-acknowledge (Benitoite-SAV protocol models, section 5.3). Its minimum of 4
+no new request until it sees the acknowledge low. This relies on ``clk`` being
+more than twice as fast as ``ring_clk`` (4 Tc < 2 Tr), because the node loads
+its access frame at every request addressed to it while its reset holds the
+access clear. The core copies a request cut by a ring reset within 3 Tc of its
+rise, or 4 Tc with a synchronizer's extra edge, and the node can load a new
+frame 2 Tr after the rise. Mode ``func`` meets this with Tr = 9 Tc, and mode
+``shift`` carries no register access. The ring reset's minimum of 4
 ``ring_clk`` cycles makes the ring logic take its reset state at five or more
 consecutive edges, which clears the node's single register stage and its
 access.
@@ -718,12 +720,13 @@ the request through a two-stage ``sav_sync`` and copies the frame into core
 registers at the next edge. It performs the access once from those registers
 in the following cycle, so that the register read path stays within ``clk``.
 It loads the response one edge before it raises the acknowledge, and holds it
-while the acknowledge is high. The ring side sees the acknowledge through a second
-``sav_sync``, takes the response and drops the request, and the core drops the
-acknowledge when it sees the request low. A third ``sav_sync`` carries the
-distributed core reset into the ring domain (section 7.2). Every signal that
-crosses is either a synchronizer input or data held stable for at least two
-cycles of the receiving clock before it is used.
+while the acknowledge is high. The ring side sees the acknowledge through a
+second ``sav_sync``, takes the response and drops the request, and the core
+drops the acknowledge when it sees the request low. A third ``sav_sync``
+carries the distributed core reset into the ring domain (section 7.2). Every
+signal that crosses is either a synchronizer input or data held stable for at
+least two cycles of the receiving clock before it is used, given the clock
+ratio of section 7.4.
 
 9. Floorplan
 ============

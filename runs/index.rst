@@ -774,6 +774,7 @@ citations name, to the record that now holds it.
 - `Run C10, the first clean run for release 1.3 <c10_release_1_3_attempt.rst>`__
 - `Trial T12: judging a stopped ECO route in a session of its own <t12_route_judge.rst>`__
 - `Run C11, the second clean run for release 1.3 <c11_release_1_3_second.rst>`__
+- `Probe: clock ratio of the register crossing and its bounds <ring_clock_ratio.rst>`__
 
 3. Releases
 ===========
