@@ -869,7 +869,9 @@ left open under the plan as written.
        script's structure; run C10's diagnostic sign-off counted 33 cells
        added (31 gates, 2 delay cells) and 173 nets rerouted, of which the
        stage routed 107 (goal 120: missed); run C11's recorded sign-off
-       counted 33 and 167, of which the stage routed 106 (missed).
+       counted 33 and 167, of which the stage routed 106 (missed); run
+       C12's counted 33 and 156, of which the stage routed 106
+       (missed, listed in the pending list).
    * - UP-4
      - As first written, the make rule of the ECO stage passes
        ``ECO_INPUT`` and ``ECO_OUTPUT`` and waits for ``edit.odb``, while

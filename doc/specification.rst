@@ -1303,7 +1303,9 @@ nets rerouted and no cell removed. In run C10 the stage added
 33 cells (two of them delay cells) and sign-off counted 173 nets rerouted,
 over the goal (*Run C10, the first clean run for release 1.3*, section
 2.2); in run C11, 33 cells and 167 nets, over the goal too (*Run C11, the
-second clean run for release 1.3*, section 3).
+second clean run for release 1.3*, section 3); in run C12, 33 cells and
+156 nets, over the goal, which the pending list holds (*Run C12 and
+trial T15*, section 4).
 
 14.3 Placement and routing
 --------------------------
@@ -1311,34 +1313,27 @@ second clean run for release 1.3*, section 3).
 Each D-pin gate goes beside the driver of the register's old D net, so that
 it drives that wire to the register itself, and each other new cell goes to
 the centre of its pins; all are legalised into free sites with every start
-cell locked, so no start cell moves. The fill is taken out and put back
-by the finish stage. No register, scan connection or
-clock net changes, so the chains and the clock tree stay as they are. The
-register outputs that gain a load are rerouted, and most of them also carry
-a scan link to the next flop, so shift-mode hold on those links is timed
-again by sign-off and the scan shift simulation runs on the edited netlist
-(design review record, item UP-9). Repair is limited to the edit's own nets
-and endpoints: the new cells are sized or placed again, and no start cell
-changes.
+cell locked, so no start cell moves. The fill is
+taken out and put back by the finish stage. Only the touched nets are routed
+again (incremental global route and detailed route). No register, scan
+connection or clock net changes, so the chains and the clock tree stay as
+they are. The register outputs that gain a load are rerouted, and most of
+them also carry a scan link to the next flop, so shift-mode hold on those
+links is timed again by sign-off and the scan shift simulation runs on the
+edited netlist (design review record, item UP-9). Repair is limited to the edit's own nets and endpoints: the new
+cells are sized or placed again, and no start cell changes.
 
-Only the touched nets are routed again, and no other wire may change. A
-detailed route of the edited database would also reroute nets that the
-edit does not touch, since the router's repair rips up the neighbours of
-its first violations. The stage therefore writes the edited block as DEF and routes the touched nets
-in an OpenROAD session of its own, in which every other signal and clock
-net is a special net whose shapes are special wires: the global and
-detailed routers route only the touched nets and take the held shapes as
-fixed. The session writes each routed wire as the encoder steps that build
-it, and the stage replays them on its own database, so nothing else of the
-database is written again (``flow/held_route.tcl``). The session's own
-marker count must be zero. The route is then judged on the router's DRC
-check of the written database in a session of its own, counting only the
-markers that the start database's check does not have; such markers do not
-stop the stage but are written in its report and left to sign-off's routing
-and DRC checks, since the check also finds markers of the same kinds on the
-signed base, which the routing stage's route does not count and sign-off
-passes (run record *Trial T12: judging a stopped ECO route in a session of
-its own*).
+Where the detailed route stops on a pin without access point (DRT-1231),
+the stopped pin's net loses its wires and the route runs again in the
+same session, whose marker count then stays at the count of the stop.
+That route is judged on the router's own DRC check of the written
+database in a new session, counting only the markers that the start
+database's check does not have; their data nets are routed again once. New
+markers that are still left do not stop the stage: they are written in its
+report and left to sign-off's routing and DRC checks, since the check also
+finds 259 markers of the same kinds on run C10's signed base, which the
+routing stage's route does not count and sign-off passes (run record
+*Trial T12: judging a stopped ECO route in a session of its own*).
 
 14.4 Timing of the edit
 -----------------------

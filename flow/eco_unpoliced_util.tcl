@@ -182,3 +182,43 @@ proc from_slack {insts scene side} {
   set path [lindex [find_timing_paths -path_delay $side -scenes $scene -from $insts -sort_by_slack] 0]
   return [expr {$path eq "" ? "-" : [get_property $path slack]}]
 }
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# The router stops (DRT-1231) on a pin without access point, often on a net
+# that was not touched. That net loses its wires as well and the route runs
+# again, up to the given number of runs. Returns the runs and the nets
+# added.
+proc route_past_access_stops {drc_report runs} {
+  set block [ord::get_db_block]
+  set added {}
+  for {set run 1} {1} {incr run} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return [list $run $added]
+    }
+    set stopped {}
+    foreach {-> name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        set iterm [sta::sta_to_db_pin [get_pins -quiet [string map {\\ ""} $name]]]
+      }
+      if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
+        lappend stopped [$iterm getNet]
+      }
+    }
+    if {[llength $stopped] == 0 || $run >= $runs} {
+      utl::error FLW 95 "Detailed routing stopped after $run run(s): $message"
+    }
+    foreach net $stopped {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend added $net
+    }
+  }
+}

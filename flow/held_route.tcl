@@ -3,16 +3,29 @@
 # Routing of a layout ECO's changed nets with every other wire held
 # ============================================================================
 
+# No stage sources this file. Trial T15 ran it as the route of the
+# unpoliced-profile ECO (flow/eco_unpoliced.tcl); it did not converge
+# there, and the stage routes in its own session as before (run record
+# *Run C12 and trial T15*).
+#
 # A detailed route on a routed block reroutes nets that the edit does not
-# touch: its search-and-repair rips up neighbours of the first violations,
-# and marking their wires FIXED or dont_touch does not hold them. Here the
-# changed nets are routed in an OpenROAD session of their own, read from
-# the edited block's DEF, in which every other signal and clock net has
-# become a special net whose shapes are special wires, so that the global
-# and detailed routers route only the changed nets and take the held
-# shapes as fixed. The routed nets' wires are written out as the encoder
-# steps that rebuild them, and the ECO's session replays those steps on
-# its own database. Nothing else of that database is written again.
+# touch: its search-and-repair rips up neighbours of the first violations.
+# Here the changed nets are routed in an OpenROAD session of their own,
+# read from the edited block's DEF, in which every other signal and clock
+# net has become a special net whose shapes are special wires, so that the
+# global and detailed routers route only the changed nets and take the
+# held shapes as fixed. Where the held shapes leave the router markers that
+# it cannot mend, held nets at the markers are released in a further
+# round. The routed nets' wires, and those of released nets that the
+# router moved, are written out as the encoder steps that rebuild them, and
+# the calling session replays those steps on its own database. Nothing
+# else of that database is written again.
+#
+# A released net keeps its wire in the route session, but the session's
+# global route gives it new guides that need not follow that wire, the
+# likely cause of what T15 saw: the round with 122 released nets began
+# with more violations (1,083) than the round with none (933) and ended
+# with 109 markers.
 #
 # The route session runs flow/held_route_session.tcl; both sides source
 # this file. Needs route_violations and set_route_layers from
@@ -25,18 +38,30 @@
 # Routes NETS (dbNet objects of the current block, their wires already
 # destroyed) in a session of their own with THREADS threads. STEM names
 # the session's files: STEM.def (the block as edited), STEM_nets.txt,
-# STEM_session.log, STEM_replay.tcl and STEM_drc.rpt. Returns a dict:
-# markers (the route session's count), held (nets held), routed (nets
+# STEM_release.txt, STEM_session<round>.log, STEM_replay.tcl and
+# STEM_drc.rpt.
+#
+# A held wire can cover every access point of a new cell's pin, and the
+# router then leaves a short or a spacing marker that it cannot mend. A
+# round whose route leaves markers releases the held nets that they name
+# and those with a wire on M1 to M3 within RADIUS um of one: the next round
+# reads the DEF again and lets those nets keep their wires as regular nets,
+# which the router may move. Each round but the last stops after
+# END_ITERS' first entry's iterations; the last round runs up to the
+# second. A released net is written back only if its wire changed.
+#
+# Returns a dict: markers (the last round's count), held (nets held),
+# boxes (their special boxes), rounds, released (names), routed (nets
 # rebuilt here), seconds. A session that fails or does not finish, or a
 # replay that does not rebuild every net, stops the step.
-proc held_route {nets stem threads} {
+proc held_route {nets stem threads {rounds 3} {end_iters {6 20}} {radius 0.3}} {
   set block [ord::get_db_block]
-  set def_file    $stem.def
-  set names_file  $stem\_nets.txt
-  set log         $stem\_session.log
-  set replay      $stem\_replay.tcl
-  set drc_report  $stem\_drc.rpt
-  foreach path [list $def_file $names_file $log $replay $drc_report] {
+  set def_file     $stem.def
+  set names_file   $stem\_nets.txt
+  set release_file $stem\_release.txt
+  set replay       $stem\_replay.tcl
+  set drc_report   $stem\_drc.rpt
+  foreach path [concat [list $def_file $names_file $release_file $replay $drc_report] [glob -nocomplain $stem\_session*.log]] {
     file delete -force $path
   }
   write_def $def_file
@@ -47,31 +72,52 @@ proc held_route {nets stem threads} {
   close $channel
 
   set start [clock seconds]
-  set saved {}
-  foreach {name value} [list HELD_DEF $def_file HELD_NETS $names_file HELD_REPLAY $replay \
-                          HELD_DRC $drc_report HELD_THREADS $threads] {
-    lappend saved $name [expr {[info exists ::env($name)] ? $::env($name) : ""}]
-    set ::env($name) $value
-  }
-  set failed [catch {exec [info nameofexecutable] -threads $threads -no_init -no_splash \
-                       -exit flow/held_route_session.tcl >& $log} message]
-  foreach {name value} $saved {
-    if {$value eq ""} {
-      unset -nocomplain ::env($name)
-    } else {
+  set released {}
+  for {set round 1} {1} {incr round} {
+    set channel [open $release_file w]
+    puts $channel [join $released "\n"]
+    close $channel
+    set last [expr {$round >= $rounds}]
+    set end_iter [lindex $end_iters [expr {$last ? 1 : 0}]]
+    set log $stem\_session$round.log
+    file delete -force $replay $drc_report
+    set saved {}
+    foreach {name value} [list HELD_DEF $def_file HELD_NETS $names_file HELD_RELEASE $release_file \
+                            HELD_REPLAY $replay HELD_DRC $drc_report HELD_END_ITER $end_iter \
+                            HELD_RADIUS $radius HELD_THREADS $threads] {
+      lappend saved $name [expr {[info exists ::env($name)] ? $::env($name) : ""}]
       set ::env($name) $value
     }
+    set failed [catch {exec [info nameofexecutable] -threads $threads -no_init -no_splash \
+                         -exit flow/held_route_session.tcl >& $log} message]
+    foreach {name value} $saved {
+      if {$value eq ""} {
+        unset -nocomplain ::env($name)
+      } else {
+        set ::env($name) $value
+      }
+    }
+    set summary ""
+    if {[file exists $log]} {
+      set channel [open $log r]
+      regexp -line {^held_route: done (.*)$} [read $channel] -> summary
+      close $channel
+    }
+    if {$failed || $summary eq "" || ![file exists $replay]} {
+      utl::error FLW 130 "The held route session did not finish ($message); see $log."
+    }
+    set named [dict get $summary named]
+    puts "held_route: round $round, [dict get $summary markers] markers, [llength $released] nets released, [llength $named] held nets named"
+    if {[dict get $summary markers] == 0 || $last} {
+      break
+    }
+    if {[llength $named] == 0} {
+      # Nothing more to release: the last round's longer route follows
+      set round [expr {$rounds - 1}]
+    }
+    set released [lsort -unique [concat $released $named]]
   }
   set seconds [expr {[clock seconds] - $start}]
-  set summary ""
-  if {[file exists $log]} {
-    set channel [open $log r]
-    regexp -line {^held_route: done (.*)$} [read $channel] -> summary
-    close $channel
-  }
-  if {$failed || $summary eq "" || ![file exists $replay]} {
-    utl::error FLW 130 "The held route session did not finish ($message); see $log."
-  }
 
   # The session's replay file calls held_wire once a net
   set ::held_rebuilt [dict create]
@@ -85,7 +131,9 @@ proc held_route {nets stem threads} {
   if {[llength $missing] > 0} {
     utl::error FLW 131 "The held route session returned no wire for [llength $missing] net(s): [lrange $missing 0 9]; see $log."
   }
-  return [dict create {*}$summary routed [dict size $::held_rebuilt] seconds $seconds]
+  return [dict create held [dict get $summary held] boxes [dict get $summary boxes] \
+            markers [dict get $summary markers] rounds $round released $released \
+            moved [dict get $summary moved] routed [dict size $::held_rebuilt] seconds $seconds]
 }
 
 # Rebuilds the wire of net NAME from the encoder steps STEPS, written by

@@ -22,12 +22,10 @@
 # insertion step's kept database had none, and the ECO stage's had 9
 # (end-of-line and spacing rules on M3 at two existing OA33 pins that two
 # rerouted register outputs reach), which sign-off's routing and DRC checks
-# passed. The insertion step routes the data nets of new markers again
-# for a few rounds. New markers that are left do not stop a step, since
-# the check counts kinds of marker that sign-off passes, and the step's
-# report names them for sign-off's routing and DRC checks to judge. The
-# unpoliced-profile ECO, whose route holds every wire that it does not
-# touch (flow/held_route.tcl), judges every route so.
+# passed. The data nets of new markers are routed again for a few rounds;
+# new markers that are left after them do not stop the step, since the
+# check counts kinds of marker that sign-off passes, and the step's report
+# names them for sign-off's routing and DRC checks to judge.
 #
 # Needs route_violations from flow/backend_util.tcl, which the stages that
 # source this file source first.

@@ -700,6 +700,30 @@ tool's lines, the diagnosis and the fix, and section 2 lists every record.
      - 0
      - 8,736
      - `Run C11, the second clean run for release 1.3 <c11_release_1_3_second.rst>`__, section 2
+   * - C12
+     - 778e917
+     - make signoff with 50db783's flow, empty build folder (routed
+       database)
+     - 7
+     - -48.4
+     - -311
+     - -2.4
+     - 0
+     - 0
+     - -
+     - `Run C12 and trial T15 <c12_release_1_3_third.rst>`__, section 2
+   * - C12
+     - 778e917
+     - make signoff with 50db783's flow, empty build folder (after the ECO;
+       sign-off: PASS)
+     - 7
+     - +7.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 8,739
+     - `Run C12 and trial T15 <c12_release_1_3_third.rst>`__, section 2
 
 Area is the macro and cell area reported by synthesis for S1, the
 standard-cell area at global placement, before scan stitching, for the P
@@ -720,7 +744,7 @@ recorded run of ``make signoff``. X5's row is sign-off's slack on its
 routed database, with its routing stage's cell area; its ECO'd database passed slack and electrical in a
 sign-off run of those two checks (not recorded), like C4's. The K rows ran
 the clock tree stage alone (setup at SS after its repair, placement
-estimates). C5's, C6's, C7's, C8's, C10's and C11's first rows are their routing stages' extracted
+estimates). C5's, C6's, C7's, C8's, C10's, C11's and C12's first rows are their routing stages' extracted
 timing, their second the recorded sign-off run. T10's and T11's figures are their
 own reports on their extraction (flow constraints); T11b's is its row. T7's, T8's and T9's setup
 figures are their clock tree stages' after repair, at SS on placement
@@ -775,6 +799,7 @@ citations name, to the record that now holds it.
 - `Trial T12: judging a stopped ECO route in a session of its own <t12_route_judge.rst>`__
 - `Run C11, the second clean run for release 1.3 <c11_release_1_3_second.rst>`__
 - `Probe: clock ratio of the register crossing and its bounds <ring_clock_ratio.rst>`__
+- `Run C12 and trial T15 <c12_release_1_3_third.rst>`__
 
 3. Releases
 ===========
@@ -801,6 +826,11 @@ at which one ``make signoff`` from an empty build folder ran.
 |         |           |        | release run PASS (29); the ECO's configuration |
 |         |           |        | SIGNOFF FAIL on nets_rerouted (167, goal 120)  |
 |         |           |        | and two own-check scripts                      |
++---------+-----------+--------+------------------------------------------------+
+| 1.3     | not made  | C12    | not signed off: the base SIGNOFF PASS (28);    |
+|         |           |        | the ECO's configuration SIGNOFF OPEN,          |
+|         |           |        | nets_rerouted (156, goal 120) on the pending   |
+|         |           |        | list                                           |
 +---------+-----------+--------+------------------------------------------------+
 
 Release 1.2 ran ``make signoff SIGNOFF_FLAGS="-j 10 --record"`` from an
